@@ -89,7 +89,7 @@ pdn: $(BUILD)/pdn/windflower.odb
 
 # Placement, scan stitching, repair and reports
 $(BUILD)/place/inputs.sha: FORCE $(BUILD)/pdn/windflower.odb flow/place.tcl flow/scan_stitch.tcl \
-		flow/settings.tcl $(SDC_FILES)
+		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp,$(PLACE_EFFORT))
 
 $(BUILD)/place/windflower.odb: $(BUILD)/place/inputs.sha
@@ -101,7 +101,7 @@ place: $(BUILD)/place/windflower.odb
 
 # Clock trees, with setup and hold repair
 $(BUILD)/cts/inputs.sha: FORCE $(BUILD)/place/windflower.odb flow/cts.tcl flow/corner.tcl flow/scenes.tcl flow/clock_report.tcl \
-		flow/timing_report.tcl flow/settings.tcl $(SDC_FILES)
+		flow/timing_report.tcl flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp)
 
 $(BUILD)/cts/windflower.odb: $(BUILD)/cts/inputs.sha
@@ -110,10 +110,10 @@ $(BUILD)/cts/windflower.odb: $(BUILD)/cts/inputs.sha
 
 cts: $(BUILD)/cts/windflower.odb
 
-# Hold repair in function mode at the slow and fast corners, then in shift mode at the fast corner
+# Hold repair in function mode and then in shift mode, each at the slow and fast corners
 # The SRAMs' hold time at their inputs (0.9 ns) binds at the slow corner too.
 $(BUILD)/hold/inputs.sha: FORCE $(BUILD)/cts/windflower.odb flow/hold.tcl flow/corner.tcl flow/scenes.tcl \
-		flow/timing_report.tcl flow/settings.tcl $(SDC_FILES)
+		flow/timing_report.tcl flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp)
 
 $(BUILD)/hold/windflower.odb: $(BUILD)/hold/inputs.sha
@@ -122,14 +122,16 @@ $(BUILD)/hold/windflower.odb: $(BUILD)/hold/inputs.sha
 		$(call TIME,hold_func_slow) $(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/logs/hold_func_slow.log
 	FLOW_MODE=func FLOW_CORNER=fast HOLD_INPUT=hold/func_slow.odb HOLD_OUTPUT=hold/func_fast.odb \
 		$(call TIME,hold_func_fast) $(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/logs/hold_func_fast.log
-	FLOW_MODE=shift FLOW_CORNER=fast HOLD_INPUT=hold/func_fast.odb HOLD_OUTPUT=hold/windflower.odb \
+	FLOW_MODE=shift FLOW_CORNER=slow HOLD_INPUT=hold/func_fast.odb HOLD_OUTPUT=hold/shift_slow.odb \
+		$(call TIME,hold_shift_slow) $(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/logs/hold_shift_slow.log
+	FLOW_MODE=shift FLOW_CORNER=fast HOLD_INPUT=hold/shift_slow.odb HOLD_OUTPUT=hold/windflower.odb \
 		$(call TIME,hold_shift_fast) $(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/logs/hold_shift_fast.log
 
 hold: $(BUILD)/hold/windflower.odb
 
 # Global routing, repair, antenna diodes and filler cells
 $(BUILD)/grt/inputs.sha: FORCE $(BUILD)/hold/windflower.odb flow/grt.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
-		flow/settings.tcl $(SDC_FILES)
+		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp)
 
 $(BUILD)/grt/windflower.odb: $(BUILD)/grt/inputs.sha
@@ -153,7 +155,7 @@ route: $(BUILD)/route/windflower.odb
 # non-orthogonal wire pieces at SRAM and pad pins (DRT-1010), a new set on each attempt.
 ECO ?= 0
 $(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/windflower.odb flow/eco.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
-		flow/settings.tcl $(SDC_FILES)
+		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp,$(ECO))
 
 $(BUILD)/eco/windflower.odb: $(BUILD)/eco/inputs.sha
@@ -171,7 +173,7 @@ eco: $(BUILD)/eco/windflower.odb
 
 # Final database, netlist, SPEF, SDC and reports
 $(BUILD)/final/inputs.sha: FORCE $(BUILD)/eco/windflower.odb flow/final.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
-		flow/clock_report.tcl flow/report_scene.tcl flow/settings.tcl $(SDC_FILES)
+		flow/clock_report.tcl flow/report_scene.tcl flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp)
 
 $(BUILD)/final/windflower.odb: $(BUILD)/final/inputs.sha

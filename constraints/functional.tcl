@@ -20,23 +20,29 @@ create_generated_clock -name clk_out -source [get_ports clk_core] -divide_by 2 [
 set_clock_uncertainty -setup 0.25 [get_clocks clk_out]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_out]
 
+# Clocks are propagated once the trees are built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
+
 # Test mode off: the clock muxes after phy_clk and spi_sclk pass the pad clocks and the resets act.
 set_case_analysis 0 [get_ports test_mode]
 
 # Drive, load and derate
 source constraints/environment.tcl
 
+# Port budgets count from the clock's pin edge, as the specification's port table gives them. An input's
+# hold at the registers therefore needs a data path as long as the clock tree, which hold repair builds.
+
 # PHY port
 set phy_inputs [get_ports {phy_data[*] phy_line[*] phy_cw_start phy_uncorr phy_valid}]
-set_input_delay {*}[at_mean_arrival clk_phy] -min 0.0 $phy_inputs
-set_input_delay {*}[at_mean_arrival clk_phy] -max 4.5 $phy_inputs
+set_input_delay -clock clk_phy -min 0.0 $phy_inputs
+set_input_delay -clock clk_phy -max 4.5 $phy_inputs
 
 # Output port
 set out_outputs [get_ports {out_data[*] out_valid out_line[*] out_sof out_eof out_bytes[*]}]
-set_output_delay {*}[at_mean_arrival clk_out] -min 0.0 $out_outputs
-set_output_delay {*}[at_mean_arrival clk_out] -max 8.5 $out_outputs
-set_input_delay {*}[at_mean_arrival clk_out] -min 0.0 [get_ports out_ready]
-set_input_delay {*}[at_mean_arrival clk_out] -max 8.5 [get_ports out_ready]
+set_output_delay -clock clk_out -min 0.0 $out_outputs
+set_output_delay -clock clk_out -max 8.5 $out_outputs
+set_input_delay -clock clk_out -min 0.0 [get_ports out_ready]
+set_input_delay -clock clk_out -max 8.5 [get_ports out_ready]
 
 # The output registers are clk_core flops that load only on the core edge on which out_clk rises, so
 # their data has two core periods to the next out_clk edge, and hold is checked against that same edge.
@@ -50,21 +56,21 @@ set_multicycle_path -hold -end 1 -from [get_clocks clk_out] -to [get_clocks clk_
 
 # SPI port
 set spi_inputs [get_ports {spi_csn spi_mosi}]
-set_input_delay {*}[at_mean_arrival clk_spi] -min 0.0 $spi_inputs
-set_input_delay {*}[at_mean_arrival clk_spi] -max 20.0 $spi_inputs
-set_output_delay {*}[at_mean_arrival clk_spi] -min 0.0 [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival clk_spi] -max 20.0 [get_ports spi_miso]
+set_input_delay -clock clk_spi -min 0.0 $spi_inputs
+set_input_delay -clock clk_spi -max 20.0 $spi_inputs
+set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
+set_output_delay -clock clk_spi -max 20.0 [get_ports spi_miso]
 
 # The chip reset is asynchronous and only reaches the reset synchronisers, so it gets a bound and no hold.
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Scan enable is low in operation and the tester changes it between shift and capture with the core
-# clock stopped or slow, so it has no port budget here. Its paths to registers and clock gates are bounded
-# to one core period with no hold. Its paths through the scan output muxes to out_data[7:0] get no bound,
-# because the tester samples those pins a whole test cycle after the change.
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {clk_core clk_phy clk_spi}]
-set_false_path -hold -from [get_ports scan_en]
+# Scan enable is low in operation: the tester changes it between shift and capture with the core clock
+# stopped or slow. Held at 0 here, it leaves the flops' scan inputs untimed in function mode, where they
+# take nothing; shift mode times every scan path. Timed here, the path from phy_data[i] to chain i's first
+# flop was bound to 4 ns after the PHY's input delay, while shift mode asks the same path for more than
+# clk_core's tree latency (about 3 ns at slow) as hold.
+set_case_analysis 0 [get_ports scan_en]
 
 # PHY words cross into the core through the CDC FIFO, whose Gray write pointer passes two-flop
 # synchronisers. The crossing is bounded to 8.5 ns and has no hold check.

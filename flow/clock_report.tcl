@@ -1,4 +1,6 @@
 # Clock tree report
+# The mean-arrival helpers of the sign-off command's SDC library measure each register's clock latency
+source /opt/signoff/sdc.tcl
 
 # Collect each register's and SRAM's clock latency from its clock pad, per scene
 # A register's latency is the mean of its early and late arrival, as the port budgets use it.

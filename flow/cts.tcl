@@ -5,7 +5,7 @@ set_thread_count $thread_count
 source flow/corner.tcl
 read_db $build_dir/place/windflower.odb
 source flow/scenes.tcl
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
@@ -94,6 +94,9 @@ foreach iterm $register_roots {
     $iterm connect $register_delay_net
     lappend root_names [[$iterm getInst] getName]
 }
+# Tie its supplies here, since global_connect passes over dont-touch instances
+[$register_delay findITerm VDD] connect [$block findNet VDD]
+[$register_delay findITerm VSS] connect [$block findNet VSS]
 set_dont_touch [get_cells clk_core_register_delay]
 puts "cts: [llength $register_roots] register tree roots behind clk_core_register_delay: $root_names"
 
@@ -192,9 +195,57 @@ dict for {group members} $groups {
     puts "cts: $group SRAM group: [llength $srams] SRAMs, [llength $members] clock pins, $spines spine buffers"
 }
 
-# Chain from the root to the divider
-set divider_net [add_clock_chain clk_core_divider $root_point [pin_center $divider_clock] $sram_root_net]
+# Chain from the root to the divider, and a delay cell beside the divider
+# In shift mode the divider is one of clk_core's port registers. Straight off its chain it was clocked
+# 1.29 ns before the mean of the others at slow in run 010, against sign-off's 1.2 ns. The smallest delay
+# cell (0.26 ns at slow, as measured at the register tree's root) brings it to about 1.0 ns. A larger one
+# would take more from out_ready's setup in function mode (0.53 ns left at slow in run 010), which counts
+# from the out_clk pin.
+set divider_chain_net [add_clock_chain clk_core_divider $root_point [pin_center $divider_clock] $sram_root_net]
+set divider_delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] clk_core_divider_delay]
+set divider_net [odb::dbNet_create $block clk_core_divider_delayed]
+$divider_net setSigType CLOCK
+[$divider_delay findITerm A] connect $divider_chain_net
+[$divider_delay findITerm X] connect $divider_net
+lassign [pin_center $divider_clock] divider_x divider_y
+$divider_delay setLocation $divider_x $divider_y
+$divider_delay setPlacementStatus PLACED
 $divider_clock connect $divider_net
+[$divider_delay findITerm VDD] connect [$block findNet VDD]
+[$divider_delay findITerm VSS] connect [$block findNet VSS]
+set_dont_touch [get_cells clk_core_divider_delay]
+
+# Split tree nets that drive more than 8 pins
+# The tree builder left the root buffer of each small gated tree (the PTM-TC queue entries, the reorder
+# buffers, clk_spi's registers) with 16 loads in run 010, against the kit's fanout limit of 8. Each such
+# net's loads are split by position into groups of at most 8, each behind a buffer at its centre.
+set split_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] <= 8} continue
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set points {}
+    foreach iterm $loads { lappend points [list $iterm {*}[pin_center $iterm]] }
+    set points [lsort -integer -index 1 $points]
+    set groups [expr {int(ceil([llength $points] / 8.0))}]
+    set size [expr {int(ceil([llength $points] / double($groups)))}]
+    if {$groups > 8} { error "cts: [$net getName] has [llength $loads] loads, too many to split in one level" }
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set centre {}
+        foreach member $members { lappend centre [lrange $member 1 2] }
+        foreach member $members { [lindex $member 0] disconnect }
+        set group_net [add_clock_buffer [$net getName]_split_$group sg13g2_buf_8 {*}[centroid $centre] $net]
+        foreach member $members { [lindex $member 0] connect $group_net }
+    }
+    incr split_nets
+}
+puts "cts: $split_nets tree nets split to at most 8 loads"
 detailed_placement
 step_done "SRAM and divider branches"
 
@@ -237,7 +288,7 @@ foreach net $trunk_nets {
 write_db $build_dir/cts/tree.odb
 
 # Time with the built trees
-# Reading the constraints again puts the port budgets at the registers' mean clock arrival.
+# Reading the constraints again propagates the clocks through the built trees.
 set ::clock_tree_built 1
 source flow/scenes.tcl
 estimate_parasitics -placement
@@ -247,7 +298,7 @@ step_done "constraints on the built trees"
 # Repair setup at the slow corner
 # Hold is repaired at the fast corner in sessions of its own.
 set_dont_touch [get_nets [$out_clk_net getName]]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 step_done "setup repair"
 detailed_placement
 check_placement -verbose

@@ -17,9 +17,28 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 detailed_route -droute_end_iter 64 \
     -output_drc $build_dir/reports/drt_violations.rpt -verbose 1
 step_done "detailed route"
+write_db $build_dir/route/first.odb
 
-# Antennas that the routed wires break are repaired in the ECO stage, which routes again anyway. Repaired
-# here with the filler cells in place, the diodes found no room and detailed placement stopped (DPL-0036).
+# Repair the antennas that the routed wires break
+# Run 010 left 17 such nets (worst ratio 451). The filler cells leave no room for diodes (detailed placement
+# stopped with DPL-0036 when they stayed), so each round takes them out, places the diodes, fills the rows
+# again and routes the changed nets.
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $build_dir/reports/drt_antenna_$round.rpt]
+    puts "drt: antenna check $round: $violations"
+    if {!$violations} break
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    filler_placement $fillers
+    check_placement -verbose
+    global_connect
+    detailed_route -droute_end_iter 64 \
+        -output_drc $build_dir/reports/drt_violations.rpt -verbose 1
+    step_done "antenna round $round"
+}
+set violations [check_antennas -report_file $build_dir/reports/drt_antenna.rpt]
+puts "drt: antenna violations left: $violations"
 global_connect
 
 write_db $build_dir/route/windflower.odb

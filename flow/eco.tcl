@@ -9,7 +9,7 @@ source flow/corner.tcl
 read_db $build_dir/$::env(ECO_INPUT)
 set ::clock_tree_built 1
 source flow/scenes.tcl
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 

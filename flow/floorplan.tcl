@@ -203,6 +203,28 @@ foreach inst [$block getInsts] {
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$io_offset / 2}]] $pad_names
 remove_io_rows
 
+# Put each signal port's pin on Metal5, on its pad cell's pad pin
+# place_bondpad puts the port pins on the bond pads' TopMetal2, above the signal layers (Metal1 to Metal5,
+# ports included). The pad cells' pad pin has one rectangle on every layer from Metal2 to TopMetal2, under
+# the bond pad's connection, so the port pin goes on that rectangle's Metal5 shape.
+set port_layer [[[ord::get_db] getTech] findLayer Metal5]
+set moved_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set pad_pin ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} { set pad_pin $iterm }
+    }
+    if {$pad_pin eq ""} { error "floorplan: no pad on port [$bterm getName]" }
+    set box [$pad_pin getBBox]
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $port_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+    incr moved_ports
+}
+puts "floorplan: $moved_ports signal port pins on Metal5 at their pads"
+
 # Reorder SRAM column
 # Each line's two 1P SRAMs face one horizontal channel, the upper one R0 with pins down and the lower
 # one MX with pins up. Line 3 is flush with the core top and line 0 with its bottom, and back-to-back

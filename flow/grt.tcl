@@ -6,7 +6,7 @@ source flow/corner.tcl
 read_db $build_dir/hold/windflower.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
@@ -37,9 +37,11 @@ step_done "global route"
 
 # Repair setup with global-route parasitics
 # Buffer removal is skipped so that the hold buffers of the fast-corner sessions stay.
+# Slew and capacitance are repaired with a 20% margin, since extraction after detailed routing loaded
+# some nets more than the estimate (55 capacitance misses at sign-off in run 010).
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt

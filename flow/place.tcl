@@ -4,7 +4,7 @@ set_thread_count $thread_count
 
 foreach lib $slow_liberty_files { read_liberty $lib }
 read_db $build_dir/pdn/windflower.odb
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 read_sdc constraints/windflower_func.sdc
 set block [ord::get_db_block]
 
@@ -74,8 +74,28 @@ puts "place: divider [$divider getName] at [ord::dbu_to_microns $divider_x] [ord
 # Placement is not timing-driven: its virtual rebuffering stopped OpenROAD on an OpenSTA assertion in
 # RequiredCmp::requiredsSave on this design, and repair after placement closes the same paths.
 global_placement -density 0.60 -pad_left 1 -pad_right 1
-write_db $build_dir/place/global.odb
 step_done "global placement"
+
+# Split the tie cells
+# Synthesis leaves one tie-high and one tie-low cell for the whole design (1,563 and 272 loads in run 010,
+# mostly SRAM mask and control pins), whose nets broke the slew and capacitance limits at sign-off. Each
+# load gets a tie cell of its own beside it.
+set stdcell_lib [get_name [lindex [get_libs *stdcell*] 0]]
+repair_tie_fanout -separation 2 $stdcell_lib/sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 $stdcell_lib/sg13g2_tielo/L_LO
+set tie_fanout 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set tie_fanout [expr {max($tie_fanout, [llength [[$iterm getNet] getITerms]] - 1)}]
+        }
+    }
+}
+if {$tie_fanout > 1} { error "place: a tie cell still drives $tie_fanout pins" }
+puts "place: tie cells split, largest tie fanout $tie_fanout"
+write_db $build_dir/place/global.odb
+step_done "tie cells"
 
 # Stitch scan chains by location
 source flow/scan_stitch.tcl

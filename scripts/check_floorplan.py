@@ -341,6 +341,10 @@ for net in block.getNets():
         high_wires += sum(1 for box in net.getWire().getGeometry()
                           if box.getTechLayer() and box.getTechLayer().getName().startswith("TopMetal"))
 check(high_wires == 0, f"{high_wires} signal wire shapes above Metal5")
+high_pins = sorted(bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() == "SIGNAL"
+                   for bpin in bterm.getBPins() for box in bpin.getBoxes()
+                   if box.getTechLayer() and box.getTechLayer().getName().startswith("TopMetal"))
+check(not high_pins, f"{len(high_pins)} signal port pins above Metal5: {high_pins[:5]}")
 
 if failures:
     print(f"check_floorplan: FAILED with {len(failures)} failures")

@@ -22,9 +22,15 @@ write_db $build_dir/route/first.odb
 # Repair the antennas that the routed wires break
 # Run 010 left 17 such nets (worst ratio 451). The filler cells leave no room for diodes (detailed placement
 # stopped with DPL-0036 when they stayed), so each round takes them out, places the diodes, fills the rows
-# again and routes the changed nets.
+# again and routes the changed nets. A round took 39 minutes on 4 threads on the routed layout of run 010
+# (17 nets to 4), so one round is run, after a global-route repair with a 50% ratio margin.
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-for {set round 1} {$round <= 3} {incr round} {
+# Diodes may go on the trunks and pad nets too, which the repair stages marked dont-touch (ODB-0373 on a
+# trunk net when this was tried on run 010's routed layout)
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
+for {set round 1} {$round <= 1} {incr round} {
     set violations [check_antennas -report_file $build_dir/reports/drt_antenna_$round.rpt]
     puts "drt: antenna check $round: $violations"
     if {!$violations} break

@@ -265,9 +265,11 @@ for name, shapes, steps, space, blocking, kinds in fills:
     for number, datatype, *box in shapes:
         fill_cell.shapes(layout.layer(number, datatype)).insert(pya.DBox(*box))
     footprint = fill_cell.bbox()
-    row_step = pya.Vector(int(steps[0] / layout.dbu), 0)
-    column_step = pya.Vector(0, int(steps[1] / layout.dbu))
-    margin = int(space / layout.dbu)
+    # Steps are rounded to the database unit: int() of 3.78 / 0.001 gave 3779 and put run 010's filler-row
+    # and top-metal fill off the kit's 5 nm grid (the DRC's *_filler_Offgrid rules)
+    row_step = pya.Vector(int(round(steps[0] / layout.dbu)), 0)
+    column_step = pya.Vector(0, int(round(steps[1] / layout.dbu)))
+    margin = int(round(space / layout.dbu))
     layers = [layout.find_layer(number, datatype) for number, datatype in blocking]
     layers = [layer for layer in layers if layer is not None]
     kind_layers = [outlines.layer(pya.LayerInfo(kind)) for kind in kinds]
@@ -294,9 +296,76 @@ for name, shapes, steps, space, blocking, kinds in fills:
     count = sum(instance.na * instance.nb if instance.is_regular_array() else 1 for instance in placed.each_inst()
                 if instance.cell_index == fill_cell.cell_index())
     progress(f"{name} fill: {count} cells")
+
+# Fill the gaps between the routed wires on Metal2 to Metal5
+# The square patterns need 5 um of free metal, which the routed core seldom leaves: run 010's GDS read
+# 11.3% Metal2 in the core's worst 800 um window (the kit's rule asks 25%) and 28.5% over the die (35%).
+# Here the free metal, 0.5 um off other shapes on the layer and 1 um off TRANS, is opened to the kit's
+# minimum fill width of 1 um and cut by 0.5 um slits every 6 um, so that no piece grows into a plate, then
+# opened again; pieces that then break the fill width or space rules are dropped. Each tile is worked on an enlarged window and clipped, so that pieces on a tile's edge
+# join their neighbours' exactly.
+gap_space = int(round(0.5 / layout.dbu))
+gap_half_width = int(round(0.5 / layout.dbu))
+slit_pitch = int(round(6.0 / layout.dbu))
+slit_width = int(round(0.5 / layout.dbu))
+fill_space = int(round(0.42 / layout.dbu))
+gap_fills = [("Metal2", 10, ["srams", "pads", "others"]), ("Metal3", 30, ["srams", "pads", "others"]),
+             ("Metal4", 50, ["srams", "pads", "others"]), ("Metal5", 67, ["pads", "others"])]
+gap_cell = layout.create_cell("fill_gaps")
+for name, number, kinds in gap_fills:
+    layers = [layout.find_layer(number, datatype) for datatype in (0, 23)]
+    layers = [layer for layer in layers if layer is not None]
+    no_fill = [layout.find_layer(160, 0)]
+    no_fill = [layer for layer in no_fill if layer is not None]
+    trans = layout.find_layer(26, 0)
+    placed_fill = layout.find_layer(number, 22)
+    kind_layers = [outlines.layer(pya.LayerInfo(kind)) for kind in kinds]
+    skipped = [index for index, kind in kind_of.items()
+               if kind in kinds or all(layout.cell(index).bbox_per_layer(layer).empty() for layer in layers)]
+    target = gap_cell.shapes(layout.layer(number, 22))
+    area = 0
+    for x in range(die_box.left, die_box.right, tile):
+        for y in range(die_box.bottom, die_box.top, tile):
+            window = pya.Box(x, y, min(x + tile, die_box.right), min(y + tile, die_box.top))
+            work_box = window.enlarged(slit_pitch, slit_pitch)
+            search = work_box.enlarged(2 * gap_space, 2 * gap_space)
+            blocked = pya.Region()
+            for layer in kind_layers:
+                blocked += pya.Region(outline_cell.begin_shapes_rec_touching(layer, search))
+            for layer in layers + no_fill:
+                found = top.begin_shapes_rec_touching(layer, search)
+                found.unselect_cells(skipped)
+                blocked += pya.Region(found)
+            if placed_fill is not None:
+                blocked += pya.Region(placed.begin_shapes_rec_touching(placed_fill, search))
+                blocked += pya.Region(top.begin_shapes_rec_touching(placed_fill, search))
+            keep_off = blocked.sized(gap_space)
+            if trans is not None:
+                keep_off += pya.Region(top.begin_shapes_rec_touching(trans, search)).sized(int(round(1.0 / layout.dbu)))
+            free = (inside & pya.Region(work_box)) - keep_off
+            free = free.sized(-gap_half_width).sized(gap_half_width)
+            slits = pya.Region()
+            first_x = (work_box.left // slit_pitch) * slit_pitch
+            first_y = (work_box.bottom // slit_pitch) * slit_pitch
+            for slit_x in range(first_x, work_box.right + slit_pitch, slit_pitch):
+                slits.insert(pya.Box(slit_x, work_box.bottom, slit_x + slit_width, work_box.top))
+            for slit_y in range(first_y, work_box.top + slit_pitch, slit_pitch):
+                slits.insert(pya.Box(work_box.left, slit_y, work_box.right, slit_y + slit_width))
+            pieces = (free - slits).sized(-gap_half_width).sized(gap_half_width)
+            # Opening leaves pieces that meet at a corner: drop every piece that breaks the kit's fill width
+            # (1 um) or fill space (0.42 um), before clipping, so that neighbouring tiles drop the same ones
+            markers = pieces.width_check(2 * gap_half_width).polygons(1) + pieces.space_check(fill_space).polygons(1)
+            pieces = pieces - pieces.interacting(markers)
+            pieces = pieces & pya.Region(window)
+            area += pieces.area()
+            target.insert(pieces)
+    progress(f"{name} gap fill: {area * layout.dbu * layout.dbu / 1e6:.2f} mm2")
+
 placed.flatten(True)
 top.copy_shapes(placed)
 placed.delete()
+top.copy_shapes(gap_cell)
+gap_cell.delete()
 
 # Check that no device layer fill lies over an instance and no fill over a bond pad or the seal ring
 device_fill = pya.Region(top.shapes(layout.layer(1, 22))) + pya.Region(top.shapes(layout.layer(5, 22)))

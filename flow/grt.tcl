@@ -48,7 +48,11 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/grt_con
 step_done "repair"
 
 # Protect long nets against antenna charge
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Diodes may go on the trunks and pad nets too, so their dont-touch marks are cleared first
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 check_antennas
 step_done "antenna repair"
 

@@ -46,7 +46,8 @@ proc worst_path {port_name delay} {
     return [list [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]]
 }
 proc endpoint_setup {pin_name} {
-    set paths [find_timing_paths -to [get_pins $pin_name] -path_delay max -group_path_count 1]
+    set endpoint [expr {[llength [get_ports -quiet $pin_name]] ? [get_ports $pin_name] : [get_pins $pin_name]}]
+    set paths [find_timing_paths -to $endpoint -path_delay max -group_path_count 1]
     if {[llength $paths] == 0} { return 1e30 }
     return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
@@ -61,6 +62,7 @@ proc port_pad {port_name} {
 proc delay_pin {iterm name} {
     set block [ord::get_db_block]
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
+    if {$delay eq "NULL"} { error "hold: cannot create $name" }
     set delayed_net [odb::dbNet_create $block ${name}_net]
     set old_net [$iterm getNet]
     $iterm disconnect
@@ -93,7 +95,7 @@ for {set round 1} {$round <= 12} {incr round} {
             lappend held_back $port_name
             continue
         }
-        set name hold_port_delay_[regsub -all {[^A-Za-z0-9_]} $port_name _]_$round
+        set name hold_${flow_scene}_[regsub -all {[^A-Za-z0-9_]} $port_name _]_$round
         if {$endpoint eq $port_name} {
             # Output port: the delay cell goes in front of the pad
             delay_pin [[port_pad $port_name] findITerm c2p] $name

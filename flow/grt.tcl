@@ -37,10 +37,11 @@ step_done "global route"
 
 # Repair setup with global-route parasitics
 # Buffer removal is skipped so that the hold buffers of the fast-corner sessions stay.
-# Slew and capacitance are repaired with a 20% margin, since extraction after detailed routing loaded
-# some nets more than the estimate (55 capacitance misses at sign-off in run 010).
+# Slew and capacitance are repaired without a margin: with 20% margins the repair's own incremental
+# global route stopped on congestion (GRT-0232) in run 011's first attempt. The capacitance estimates
+# carry sign-off's slow-corner factor of 1.12 instead (flow/rc.tcl).
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
@@ -48,13 +49,8 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/grt_con
 step_done "repair"
 
 # Protect long nets against antenna charge
-# Diodes may go on the trunks and pad nets too, so their dont-touch marks are cleared first
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
-}
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
-check_antennas
-step_done "antenna repair"
+# Antennas are repaired after detailed routing (flow/drt.tcl). Here, in both of run 011's attempts, the
+# antenna checker spent over 20 minutes on the global routes of one net on a single thread, and was stopped.
 
 # Fill the rows ahead of detailed routing
 # Decap cells are left out because they break the Metal1 spacing rule M1.b beside some cells.

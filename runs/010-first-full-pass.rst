@@ -131,3 +131,23 @@ After the run, with the crossing entries of commit 4ba912c, ``signoff run --only
 final stage's supply tie (commit after 4ba912c), ``signoff run --only grid,ir`` passed ir (0.59% on VDD,
 0.52% on VSS against 1.6%) and failed grid only on the pending row that the tie made void, which was then
 removed.
+
+A second full run
+-----------------
+
+Because the first run's DRC had not finished, ``signoff run signoff/windflower.toml --record`` ran again in
+full on the same final layout (the database and GDS of the final stage after the supply tie, inputs of
+commit b340128) with the configuration of commit 32a6c2a, from 06:19 to 09:08 on 2026-12-21, beside other
+runs. Its status lines are in ``010-signoff-full.txt``, and it wrote ``signoff.csv``. Verdict: **SIGNOFF
+FAIL**, 22 checks passed; failed: routing, drc; open (every miss under a pending row): antenna, slack,
+clocks, electrical, sdc; not applicable: frozen, rebuilt, levels, faults, record.
+
+- crossings (12 of 12), grid (11 of 11) and ir (2 of 2) passed, as in the single-check runs above; lvs passed
+  again (25 of 25); goals passed (2 of 2).
+- drc failed (3 of 11 items, after 10,125 s, of which the extra rules' longest deck took 8,261 s): the global
+  Metal2 density (rule M2.j, 35%), the 800 um window density of Metal2 to Metal5 (M2Fil.h 13 windows, M3Fil.h
+  9, M4Fil.h 7, M5Fil.h 4, 25% each), and 279,832 fill shapes off the 5 nm grid on Metal1, TopMetal1 and
+  TopMetal2 (fill steps truncated rather than rounded to the database unit in ``flow/gds.py``). The other
+  main-rule, wells and extra-rule decks reported nothing. 1,108 Pad.fR markers where a bond pad meets its I/O
+  cell were noted and not counted by the command.
+- routing failed on the 74 port pins at the bond pads' TopMetal2, which no pending row covered.

@@ -8,4 +8,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 007-placement-at-commit,c5a51fd,place,-0.039,-0.228,,0,,1212678,55830
 008-reset-x,c5a51fd,synth (four-state reset simulation),,,,,,,
 009-scan-shift,c5a51fd,place (scan shift simulation),,,,,,,
-010-first-full-pass,b340128,final (sign-off slack and hold),-0.225,-1.766,-0.119,0,not finished,3554243,
+010-first-full-pass,b340128,final (sign-off slack and hold),-0.225,-1.766,-0.119,0,fail (density; off-grid fill),3554243,

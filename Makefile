@@ -17,7 +17,7 @@ SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 ANA_VIEWS := views/wf_ana.lef views/wf_ana_slow_1p08V_125C.lib views/wf_ana_typ_1p20V_25C.lib \
 	views/wf_ana_fast_1p32V_m40C.lib
 
-.PHONY: all synth floorplan scan pdn place cts hold grt route eco final gds flow-ci ci-checks check-floorplan views model clean FORCE
+.PHONY: all synth floorplan scan pdn place cts hold grt route eco final gds flow-ci ci-checks check-floorplan check-floorplan-bad views model clean FORCE
 
 all: gds
 
@@ -204,7 +204,7 @@ gds: $(BUILD)/final/windflower.gds
 # Continuous integration: the flow through legal placement, without repair, then its checks
 flow-ci:
 	$(MAKE) place PLACE_EFFORT=ci
-	$(MAKE) ci-checks check-floorplan PLACE_EFFORT=ci
+	$(MAKE) ci-checks check-floorplan check-floorplan-bad PLACE_EFFORT=ci
 
 ci-checks: $(BUILD)/place/windflower.odb
 	for mode in func bist shift; do \
@@ -213,6 +213,13 @@ ci-checks: $(BUILD)/place/windflower.odb
 
 check-floorplan: $(BUILD)/place/windflower.odb
 	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place/windflower.odb 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+# The floorplan check on a copy with a port pin on TopMetal2, where it must fail
+check-floorplan-bad: $(BUILD)/place/windflower.odb
+	$(OPENROAD) -python scripts/port_pin_to_topmetal.py $(BUILD)/place/windflower.odb $(BUILD)/place/bad_port_pin.odb
+	@if $(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place/bad_port_pin.odb > $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+		echo "check-floorplan-bad: the check passed a port pin on TopMetal2"; exit 1; fi
+	@grep "FAIL" $(BUILD)/logs/check_floorplan_bad.log
 
 # Analog block views, committed with their generator
 views:

@@ -8,6 +8,12 @@ source flow/rc.tcl
 read_sdc constraints/windflower_func.sdc
 set block [ord::get_db_block]
 
+# Free scan_en for repair
+# Function mode holds scan_en at 0, and repair leaves a constant net alone: in run 011 the scan_en pad drove
+# its 11,960 scan-enable pins through one unbuffered net, whose wire stalled the antenna checker for over
+# half an hour. Freed here, the net gets its buffer tree like any other; later stages hold it again.
+unset_case_analysis [get_ports scan_en]
+
 # Repair and report in full, or stop at a legal placement for continuous integration
 set effort [expr {[info exists ::env(PLACE_EFFORT)] ? $::env(PLACE_EFFORT) : "full"}]
 puts "place: $effort effort"
@@ -107,6 +113,10 @@ set_dont_touch [get_nets [$out_clk_net getName]]
 if {$effort eq "full"} {
     estimate_parasitics -placement
     repair_design
+    lassign [pad_net scan_en p2c] scan_en_pad scan_en_net
+    set scan_en_loads [expr {[llength [$scan_en_net getITerms]] - 1}]
+    if {$scan_en_loads > 8} { error "place: the scan_en pad still drives $scan_en_loads pins" }
+    puts "place: the scan_en pad drives $scan_en_loads pins"
     step_done "design repair"
     repair_timing -setup -repair_tns 100
     step_done "timing repair"

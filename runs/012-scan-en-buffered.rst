@@ -1,0 +1,33 @@
+Run 012: the flow of commit fd77723 from placement on
+=====================================================
+
+Run 012 ran the flow again from placement with ``scan_en`` freed for repair (commit fd77723; floorplan, scan
+and power grid as in run 011, flow scripts otherwise as in commit 19ccc1f), on 8 threads, detailed routing
+on 12, beside other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time
+     - result
+   * - place
+     - 885 s
+     - the ``scan_en`` pad drives 3 pins (run 011: 11,960); tie cells one per load
+   * - cts
+     - 177 s
+     - 19 tree nets split to at most 8 loads; ``clk_core`` registers 1.959 / 3.036 / 3.479 ns from the pad at
+       slow on placement estimates, SRAM lead 1.057 ns
+   * - hold (func slow, func fast, shift slow, shift fast)
+     - 58, 174, 34, 32 s
+     - 300, 4,972, 106 and 110 hold buffers; 8 and 25 delay cells ahead of output pads; hold met in each
+       session's own view
+   * - grt
+     - 438 s (global route 104 s, against 441 to 528 s with the unbuffered ``scan_en`` net)
+     - no overflow; setup -0.567 ns at slow (31 endpoints), hold -0.126 ns at slow (23 endpoints); SRAM lead
+       0.802 ns; 3,639,267 um2, 57% of the core
+
+The worst setup paths at global route run from ``out_ready`` into the output launch registers
+(``u_sched.launch[*]``): after the input pad, setup repair had strung 21 single-fanout ``rebuffer`` buffers
+(2.4 ns) between two gates of the path, and the ``out_clk`` pin's clock latency, from which ``out_ready``
+counts, was 6.73 ns at slow on these estimates. Neither is repaired in this run.

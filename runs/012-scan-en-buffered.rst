@@ -28,6 +28,6 @@ on 12, beside other runs.
        0.802 ns; 3,639,267 um2, 57% of the core
 
 The worst setup paths at global route run from ``out_ready`` into the output launch registers
-(``u_sched.launch[*]``): after the input pad, setup repair had strung 21 single-fanout ``rebuffer`` buffers
+(``u_sched.launch[*]``): after the input pad, setup repair had strung 19 single-fanout ``rebuffer`` buffers
 (2.4 ns) between two gates of the path, and the ``out_clk`` pin's clock latency, from which ``out_ready``
 counts, was 6.73 ns at slow on these estimates. Neither is repaired in this run.

@@ -130,7 +130,7 @@ $(BUILD)/hold/windflower.odb: $(BUILD)/hold/inputs.sha
 hold: $(BUILD)/hold/windflower.odb
 
 # Global routing, repair, antenna diodes and filler cells
-$(BUILD)/grt/inputs.sha: FORCE $(BUILD)/hold/windflower.odb flow/grt.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
+$(BUILD)/grt/inputs.sha: FORCE $(BUILD)/hold/windflower.odb flow/grt.tcl flow/rebuffer_chains.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
 		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp)
 

@@ -43,6 +43,8 @@ step_done "global route"
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+source flow/rebuffer_chains.tcl
+remove_rebuffer_chains
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt

@@ -31,3 +31,9 @@ The worst setup paths at global route run from ``out_ready`` into the output lau
 (``u_sched.launch[*]``): after the input pad, setup repair had strung 19 single-fanout ``rebuffer`` buffers
 (2.4 ns) between two gates of the path, and the ``out_clk`` pin's clock latency, from which ``out_ready``
 counts, was 6.73 ns at slow on these estimates. Neither is repaired in this run.
+
+On a copy of run 012's global-route database (placement estimates, slow, function mode), removing every
+single-fanout ``rebuffer`` buffer that feeds or is fed by another took out 123 buffers; the worst slack went
+from -0.260 to -0.258 ns (TNS -3.550 ns after), and the ``out_ready`` path into ``u_sched.launch[3]`` read
++0.073 ns, its clock ``clk_out`` arriving at the ``out_clk`` pin 6.785 ns after the core clock's edge. This
+removal is in the global-route stage from commit 4cfe2ad on; run 012 itself ran without it.

@@ -309,10 +309,13 @@ gap_half_width = int(round(0.5 / layout.dbu))
 slit_pitch = int(round(6.0 / layout.dbu))
 slit_width = int(round(0.5 / layout.dbu))
 fill_space = int(round(0.42 / layout.dbu))
-gap_fills = [("Metal2", 10, ["srams", "pads", "others"]), ("Metal3", 30, ["srams", "pads", "others"]),
-             ("Metal4", 50, ["srams", "pads", "others"]), ("Metal5", 67, ["pads", "others"])]
+# Metal5 carries the power grid's straps and reached 61.2% over the die with a full gap fill, over the
+# kit's maximum of 60% (M5.k), while its emptiest core window had 20.2% without it: there the gap fill is
+# kept only in stripes 1.2 um high every 3.6 um.
+gap_fills = [("Metal2", 10, ["srams", "pads", "others"], None), ("Metal3", 30, ["srams", "pads", "others"], None),
+             ("Metal4", 50, ["srams", "pads", "others"], None), ("Metal5", 67, ["pads", "others"], (1.2, 3.6))]
 gap_cell = layout.create_cell("fill_gaps")
-for name, number, kinds in gap_fills:
+for name, number, kinds, stripes in gap_fills:
     layers = [layout.find_layer(number, datatype) for datatype in (0, 23)]
     layers = [layer for layer in layers if layer is not None]
     no_fill = [layout.find_layer(160, 0)]
@@ -352,6 +355,12 @@ for name, number, kinds in gap_fills:
             for slit_y in range(first_y, work_box.top + slit_pitch, slit_pitch):
                 slits.insert(pya.Box(work_box.left, slit_y, work_box.right, slit_y + slit_width))
             pieces = (free - slits).sized(-gap_half_width).sized(gap_half_width)
+            if stripes is not None:
+                stripe_height, stripe_pitch = (int(round(value / layout.dbu)) for value in stripes)
+                kept = pya.Region()
+                for stripe_y in range((work_box.bottom // stripe_pitch) * stripe_pitch, work_box.top, stripe_pitch):
+                    kept.insert(pya.Box(work_box.left, stripe_y, work_box.right, stripe_y + stripe_height))
+                pieces = (pieces & kept).sized(-gap_half_width).sized(gap_half_width)
             # Opening leaves pieces that meet at a corner: drop every piece that breaks the kit's fill width
             # (1 um) or fill space (0.42 um), before clipping, so that neighbouring tiles drop the same ones
             markers = pieces.width_check(2 * gap_half_width).polygons(1) + pieces.space_check(fill_space).polygons(1)

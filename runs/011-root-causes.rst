@@ -118,6 +118,6 @@ Other findings
   database with that refilled GDS: the kit's density deck reported one marker, M5.k (Metal5 at 61.2% of
   the die, maximum 60%); no minimum-density rule and no off-grid rule fired in the decks finished by
   12:20. By the project's own count Metal5 held 26.9% drawn, 17.9% square fill and 16.4% gap fill. Metal5's
-  gap fill is since kept only in stripes 1.2 um high every 3.6 um (commit after b48aa59): refilled so, run
+  gap fill is since kept only in stripes 1.2 um high every 3.6 um (commit d95e467): refilled so, run
   010's layout reads 48.3% Metal5 over the die and 27.1% in its emptiest 800 um window (minimum 25%), with
   no Metal5 fill piece under 1 um wide or 0.42 um apart in the three windows checked.

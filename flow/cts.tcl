@@ -71,7 +71,11 @@ step_done "register trees"
 # The built trees reach the registers 2.59 ns from the pad on the mean and 2.98 ns at most at the slow
 # corner, and the SRAM branch 1.91 ns, a lead of 0.67 ns. A delay cell ahead of the register tree's root
 # moves the lead into 1.0 to 1.5 ns and keeps the latest register under 3.5 ns: sg13g2_dlygate4sd1_1 gave
-# 0.26 ns (lead 0.95 ns, latest register 3.24 ns), and the next larger one is used.
+# 0.26 ns (lead 0.95 ns, latest register 3.24 ns). With sg13g2_dlygate4sd2_1, run 012's extracted layout
+# had a lead of 0.973 ns and its latest register at 2.980 ns (flow/clock_report.tcl on the final database),
+# so sg13g2_dlygate4sd3_1, about 0.28 ns slower at the slow corner in the kit's Liberty, aims at 1.25 ns
+# with the latest register near 3.26 ns. Placement estimates read the latest register about 0.5 ns later
+# than the extracted layout in run 012.
 set register_roots {}
 foreach iterm [$core_net getITerms] {
     set inst [$iterm getInst]
@@ -80,7 +84,7 @@ foreach iterm [$core_net getITerms] {
     }
 }
 if {[llength $register_roots] == 0} { error "cts: no register tree root on [$core_net getName]" }
-set register_delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd2_1] clk_core_register_delay]
+set register_delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] clk_core_register_delay]
 set register_delay_net [odb::dbNet_create $block clk_core_register_delayed]
 $register_delay_net setSigType CLOCK
 [$register_delay findITerm A] connect $core_net

@@ -78,6 +78,15 @@ proc delay_pin {iterm name} {
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
 }
+# Port paths in shift mode get a larger target. In run 012 the scan inputs' paths (phy_data into the first
+# flop of each chain) met hold by the margin here on placement estimates, and missed by 0.939 ns at slow and
+# 0.494 ns at fast in sign-off on the extracted layout, where those flops' test-mode clock arrives later. The
+# difference, rounded up, is added to the margin for port paths in this mode, as long as setup keeps 1 ns.
+set port_margin $hold_margin
+if {$flow_mode eq "shift"} {
+    set port_margin [expr {$hold_margin + ($flow_corner eq "fast" ? 0.6 : 1.1)}]
+}
+puts "hold: port path target $port_margin ns"
 set delay_cells 0
 set held_back {}
 for {set round 1} {$round <= 12} {incr round} {
@@ -88,7 +97,7 @@ for {set round 1} {$round <= 12} {incr round} {
         set worst [worst_path $port_name min]
         if {[llength $worst] == 0} continue
         lassign $worst slack endpoint
-        if {$slack >= $hold_margin} continue
+        if {$slack >= $port_margin} continue
         set setup [endpoint_setup $endpoint]
         if {$setup < 1.0} {
             puts [format "hold: %s hold slack %.3f ns at %s left, setup slack %.3f ns" $port_name $slack $endpoint $setup]

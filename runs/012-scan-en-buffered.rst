@@ -37,3 +37,46 @@ single-fanout ``rebuffer`` buffer that feeds or is fed by another took out 123 b
 from -0.260 to -0.258 ns (TNS -3.550 ns after), and the ``out_ready`` path into ``u_sched.launch[3]`` read
 +0.073 ns, its clock ``clk_out`` arriving at the ``out_clk`` pin 6.785 ns after the core clock's edge. This
 removal is in the global-route stage from commit 4cfe2ad on; run 012 itself ran without it.
+
+Detailed routing, final stage and GDS
+-------------------------------------
+
+Run 012 went on from global route to the GDS with the flow of commit fd77723 (the rebuffer-chain removal
+left out, as above) and the GDS script of commit d95e467 (Metal5 gap fill in stripes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time
+     - result
+   * - route
+     - 3,561 s (detailed route 2,528 s; one antenna round 1,016 s)
+     - antenna nets 217 after detailed routing, 20 after the round
+   * - final
+     - 72 s
+     - no supply pin left untied
+   * - gds
+     - 452 s
+     -
+
+The project's own checks on the final database: ``make clock-check`` **failed**, the SRAM lead being
+0.973 ns at slow against the check's 1.0 ns (latest register 2.980 ns from the pad, within 3.5 ns); the scan
+shift simulation passed (1,883 bits through 8 chains); the four-state reset simulation passed.
+
+A partial sign-off run, ``signoff run --only slack,electrical,clocks,routing,antenna,sdc,grid``, read the
+final layout. Its reports stood in the build folder and were lost with the machine before they were
+copied; the figures below were written down from them while the run was read, and the results of clocks,
+routing and sdc were not read before that.
+
+- antenna: 20 nets over the ratio, worst 249.9.
+- grid: 11 of 11 items passed.
+- electrical: fanout passed; slew 23 pins over at slow (worst 4.0 ns); capacitance 28 pins over at slow
+  (worst 409 fF).
+- slack: setup -0.095 ns at slow (one endpoint, ``u_line1.u_ffifo`` from ``desc_read`` to ``frame_ptr``);
+  hold -0.008 ns at fast (2 endpoints); output hold passed; shift-mode hold -0.939 ns at slow, -0.682 ns at
+  typical and -0.494 ns at fast, from the scan inputs on ``phy_data`` to the scan data pins of each chain's
+  first flop (8 to 10 endpoints).
+
+These led to the changes of commit 8ee9d56: the register tree behind ``sg13g2_dlygate4sd3_1`` for the SRAM
+lead, a larger hold target for port paths in shift mode, and a second antenna round.

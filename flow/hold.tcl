@@ -43,10 +43,9 @@ proc worst_path {port_name delay} {
     set paths [find_timing_paths $option $port -path_delay $delay -group_path_count 1]
     if {[llength $paths] == 0} { return {} }
     set path_end [lindex $paths 0]
-    return [list [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]]
+    return [list [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]] [$path_end pin]]
 }
-proc endpoint_setup {pin_name} {
-    set endpoint [expr {[llength [get_ports -quiet $pin_name]] ? [get_ports $pin_name] : [get_pins $pin_name]}]
+proc endpoint_setup {endpoint} {
     set paths [find_timing_paths -to $endpoint -path_delay max -group_path_count 1]
     if {[llength $paths] == 0} { return 1e30 }
     return [sta::time_sta_ui [[lindex $paths 0] slack]]
@@ -96,9 +95,9 @@ for {set round 1} {$round <= 12} {incr round} {
         if {[string match ana_* $port_name] || $port_name in $held_back} continue
         set worst [worst_path $port_name min]
         if {[llength $worst] == 0} continue
-        lassign $worst slack endpoint
+        lassign $worst slack endpoint endpoint_pin
         if {$slack >= $port_margin} continue
-        set setup [endpoint_setup $endpoint]
+        set setup [endpoint_setup $endpoint_pin]
         if {$setup < 1.0} {
             puts [format "hold: %s hold slack %.3f ns at %s left, setup slack %.3f ns" $port_name $slack $endpoint $setup]
             lappend held_back $port_name
@@ -109,10 +108,11 @@ for {set round 1} {$round <= 12} {incr round} {
             # Output port: the delay cell goes in front of the pad
             delay_pin [[port_pad $port_name] findITerm c2p] $name
         } else {
-            set split [string last / $endpoint]
-            set inst [[ord::get_db_block] findInst [string range $endpoint 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL"} { error "hold: no instance for $endpoint" }
-            delay_pin [$inst findITerm [string range $endpoint [expr {$split + 1}] end]] $name
+            # The database escapes the brackets of a bus register's name, so the pin is looked up from
+            # the timing path itself
+            set iterm [sta::sta_to_db_pin $endpoint_pin]
+            if {$iterm eq "NULL" || $iterm eq ""} { error "hold: no database pin for $endpoint" }
+            delay_pin $iterm $name
         }
         puts [format "hold: round %d, %s hold slack %.3f ns at %s, setup slack %.3f ns, delay cell %s" \
             $round $port_name $slack $endpoint $setup $name]

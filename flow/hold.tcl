@@ -12,8 +12,10 @@ set_dont_use $dont_use_cells
 
 # Hold margin
 # Run 010 repaired to 0.05 ns on placement estimates and left 0.047 ns to 0.15 ns of hold misses on the
-# extracted layout, so the margin is 0.15 ns at the fast corner and 0.10 ns at the slow one.
-set hold_margin [expr {$flow_corner eq "fast" ? 0.15 : 0.10}]
+# extracted layout, so the margin became 0.15 ns at the fast corner and 0.10 ns at the slow one. With
+# those, run 013's final layout missed hold at fast by 0.052 ns (14 endpoints, address and data pins of
+# u_line0.u_rbuf.u_ram0, whose clock pin had 0.13 ns of lead there), so the fast margin is 0.22 ns.
+set hold_margin [expr {$flow_corner eq "fast" ? 0.22 : 0.10}]
 
 # Keep repair off the pad nets and the trunks
 foreach bterm [$block getBTerms] {

@@ -66,20 +66,12 @@ set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan enable is low in operation: the tester changes it between shift and capture with the core clock
-# stopped or slow. Held at 0 here, the scan flops' multiplexers select D, and their scan inputs take
-# nothing in function mode; shift mode times every scan path.
+# stopped or slow. Held at 0 here, the scan flops' multiplexers select D, and each chain's scan-in gate
+# (an AND of phy_data[i] with scan_en, put in by the scan stitching) holds its first flop's scan data pin
+# at 0, so no path runs from the scan inputs into the chains in this mode. Shift mode times those paths.
+# The links between flops stay timed here, since the kit's flops check their scan data pin whatever the
+# scan enable holds.
 set_case_analysis 0 [get_ports scan_en]
-
-# The kit's scan flops check setup and hold at their scan data pin (SCD) whatever their scan enable holds
-# (the Liberty's SCD checks carry no condition), so the scan inputs phy_data[7:0] stay timed into the first
-# flop of each chain in this mode, under the PHY crossing's 8.5 ns bound below. Shift mode asks the same
-# path for more delay than clk_core's tree latency as hold (3.4 ns at slow in run 013), which leaves it
-# about 4 ns after the PHY's 4.5 ns input delay and the pad: the flow's global-route setup repair shortened
-# the shift-mode hold delay cells to meet the bound, and shift-mode hold then missed by 0.926 ns at slow.
-# The bound on these eight paths is two core periods instead: in this mode the value at SCD is one that
-# the flop ignores, and the paths keep a bound as every crossing does.
-set_max_delay 17.0 -ignore_clock_latency -from [get_ports {phy_data[0] phy_data[1] phy_data[2] phy_data[3]
-    phy_data[4] phy_data[5] phy_data[6] phy_data[7]}] -to [get_pins -hierarchical */SCD]
 
 # PHY words cross into the core through the CDC FIFO, whose Gray write pointer passes two-flop
 # synchronisers. The crossing is bounded to 8.5 ns and has no hold check.

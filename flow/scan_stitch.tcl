@@ -75,10 +75,9 @@ foreach members $chains {
 }
 
 # Start each chain at the flop nearest its scan-in pad
-# In function mode scan_en is free, so the path from phy_data through its pad to the first flop's scan
-# input is timed as a crossing from clk_phy and has only 4 ns after the PHY's input delay. The flop nearest
-# the pad (one of the PHY input registers) takes the chain's first place, and the first flop moves to where
-# that flop was.
+# The path from phy_data through its pad to the first flop's scan input must be longer than clk_core's
+# tree in shift mode (hold from the pin edge), so the flop nearest the pad (one of the PHY input registers)
+# takes the chain's first place, and the first flop moves to where that flop was.
 set starts {}
 dict for {index members} $assigned {
     lassign [pad_core_net "phy_data\[$index\]" p2c] in_pad in_net
@@ -174,11 +173,25 @@ proc inside_core {box} {
     return [list $x $y]
 }
 
-# Stitch each chain and put its output mux in front of the out_data pad
+# Stitch each chain behind a scan-in gate and put its output mux in front of the out_data pad
+# The gate passes phy_data[i] to the chain only while scan_en is high. In function mode it holds the first
+# flop's scan data pin at 0: the kit's scan flops check setup and hold at that pin whatever their scan
+# enable holds, and the PHY crossing's 8.5 ns bound on the path from phy_data to it (4 ns after the PHY's
+# input delay) left less than the delay that shift mode asks for as hold (clk_core's tree, 3.4 ns at slow).
+# In run 013 global-route setup repair in function mode shortened the shift-mode hold delay cells on those
+# paths, and shift-mode hold missed by 0.926 ns at slow.
 lassign [pad_core_net scan_en p2c] scan_en_pad scan_en_net
 set mux_master [$db findMaster sg13g2_mux2_2]
+set gate_master [$db findMaster sg13g2_and2_1]
 dict for {index members} $assigned {
-    lassign [pad_core_net "phy_data\[$index\]" p2c] in_pad previous
+    lassign [pad_core_net "phy_data\[$index\]" p2c] in_pad in_net
+    set gate [odb::dbInst_create $block $gate_master "scan_in_gate_$index"]
+    set previous [odb::dbNet_create $block "scan_in_$index"]
+    [$gate findITerm A] connect $in_net
+    [$gate findITerm B] connect $scan_en_net
+    [$gate findITerm X] connect $previous
+    $gate setLocation {*}[inside_core [[$in_pad findITerm p2c] getBBox]]
+    $gate setPlacementStatus PLACED
     foreach inst $members {
         set scan_data [$inst findITerm SCD]
         $scan_data disconnect

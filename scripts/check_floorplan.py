@@ -308,6 +308,8 @@ for index in range(8):
                  f"out_data[{index}] has no scan output mux on scan_en"):
         continue
     scan_in = pad_net(f"phy_data[{index}]", "p2c")
+    # The chain starts behind a scan-in gate: an AND of the phy_data pad's net with scan_en
+    scan_in_gate = None
     flop = driver(mux.findITerm("A1").getNet())
     last = flop
     length = 0
@@ -315,10 +317,14 @@ for index in range(8):
         seen.add(flop.getName())
         length += 1
         net = flop.findITerm("SCD").getNet()
-        if same(net, scan_in):
+        gate = driver(net) if net else None
+        if gate and gate.getMaster().getName().startswith("sg13g2_and2_") and \
+                same(gate.findITerm("A").getNet(), scan_in) and same(gate.findITerm("B").getNet(), scan_en):
+            scan_in_gate = gate
             break
         flop = driver(net) if net else None
-    check(flop and same(flop.findITerm("SCD").getNet(), scan_in), f"chain {index} does not start at phy_data[{index}]")
+    check(flop is not None and scan_in_gate is not None,
+          f"chain {index} does not start at phy_data[{index}] through a scan-in gate on scan_en")
     check(last and "first_stage[" not in last.getName(), f"chain {index} ends on a synchroniser's first stage")
     lengths.append(length)
     print(f"check_floorplan: chain {index}: {length} flops")

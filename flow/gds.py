@@ -301,12 +301,14 @@ for name, shapes, steps, space, blocking, kinds in fills:
 # The square patterns need 5 um of free metal, which the routed core seldom leaves: run 010's GDS read
 # 11.3% Metal2 in the core's worst 800 um window (the kit's rule asks 25%) and 28.5% over the die (35%).
 # Here the free metal, 0.5 um off other shapes on the layer and 1 um off TRANS, is opened to the kit's
-# minimum fill width of 1 um and cut by 0.5 um slits every 6 um, so that no piece grows into a plate, then
-# opened again; pieces that then break the fill width or space rules are dropped. Each tile is worked on an enlarged window and clipped, so that pieces on a tile's edge
+# minimum fill width of 1 um and cut by 0.5 um slits every 5.4 um, so that no piece grows into a plate, then
+# opened again; pieces that then break the fill width or space rules are dropped. The slits' pitch keeps
+# each piece within 4.9 um: the kit's rules MxFil.a2 hold every fill polygon's bounding box to 5 um, and
+# slits every 6 um left 5.5 um pieces, 232,832 of them flagged on Metal2 to Metal5 in run 013's sign-off. Each tile is worked on an enlarged window and clipped, so that pieces on a tile's edge
 # join their neighbours' exactly.
 gap_space = int(round(0.5 / layout.dbu))
 gap_half_width = int(round(0.5 / layout.dbu))
-slit_pitch = int(round(6.0 / layout.dbu))
+slit_pitch = int(round(5.4 / layout.dbu))
 slit_width = int(round(0.5 / layout.dbu))
 fill_space = int(round(0.42 / layout.dbu))
 # Metal5 carries the power grid's straps and reached 61.2% over the die with a full gap fill, over the

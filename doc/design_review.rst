@@ -57,9 +57,10 @@ First review
      - high
      - The divider flop sits beside the ``out_clk`` pad in the output register group, and data paths are kept
        at least as long as the clock path.
-     - sign-off output setup and hold on ``out_*``: in run 010 setup is met at every corner, and output hold
-       misses on ``out_data`` by up to 0.112 ns at fast (8 of 40 ports) and 0.016 ns at typical (2), because
-       the ECO's delay cells ahead of those pads are left out (open)
+     - sign-off output setup and hold on ``out_*``: in run 014 (full sign-off run on the final layout of the
+       flow of commit 0d309b4) setup and output hold are met at every corner in every mode; run 010 had missed
+       output hold on ``out_data`` by up to 0.112 ns at fast before the hold stage put delay cells ahead of the
+       output pads
    * - R7
      - A codeword of odd length puts a DTU boundary inside a word, and every second DTU is offset by a byte.
      - medium
@@ -75,22 +76,22 @@ First review
      - ``spi_miso`` launched on the falling edge has 4.75 ns where about 7.8 ns are needed at slow.
      - high
      - MISO changes on the rising edge just after the master samples, which leaves 30 ns.
-     - sign-off output timing on ``spi_miso``: in run 010, setup slack 24.0 ns at slow and 27.5 ns at fast, hold
-       met
+     - sign-off output timing on ``spi_miso``: in run 014, setup slack 22.58 ns at slow and 26.89 ns at fast,
+       hold met
    * - R10
      - The 5 pF board load exceeds every output pad's Liberty capacitance limit at slow.
      - medium
      - The pads' outside pins are listed under ``[[timing.macro_pin]]`` and held to their tables (10 pF).
-     - sign-off electrical check: in run 010 the 42 listed pad pins are held to their tables and none of them is
-       over; the check fails for other pins (the analog ports, the single tie cells' loads, clock roots with 16
-       loads), listed as open
+     - sign-off electrical check: in run 014 the 42 listed pad pins are held to their tables' range (their slew
+       is not judged, as the check's note says), and none is among the check's misses; it fails for other pins
+       (20 over their slew limit and 26 over their capacitance limit at slow), listed as open
    * - R11
      - A 1.0 ns SRAM clock lead leaves -0.06 to +0.02 ns of hold at the SRAM inputs at slow.
      - medium
      - The lead is about 1.25 ns at slow (0.6 ns at fast), with delay cells only where it falls short.
-     - sign-off hold at the SRAM inputs and the clock-lead report: in run 010 the lead is 1.001 ns at slow with
-       extracted parasitics (``make clock-check``); the worst SRAM input hold is +0.148 ns at slow and -0.017 ns
-       at fast (``u_line0.u_ram0``), which the left-out ECO was to repair (open)
+     - sign-off hold at the SRAM inputs and the clock-lead report: in run 014 the lead is 1.247 ns at slow with
+       extracted parasitics (``make clock-check``); the worst SRAM input hold is +0.049 ns at slow and -0.165 ns
+       at fast (``u_line0.u_rbuf.u_ram0``, whose clock pin is the SRAM branch's latest), which is open
    * - R12
      - The 10-cycle release limit was counted from the steering register, one cycle late.
      - low

@@ -11,3 +11,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 010-first-full-pass,b340128,final (sign-off slack and hold),-0.225,-1.766,-0.119,0,fail (density; off-grid fill),3554243,
 011-root-causes,fd77723,route (stopped after detailed routing; figures at global route),-0.109,-0.346,-0.132,0,,3624115,
 012-scan-en-buffered,fd77723,grt (flow's own estimates),-0.567,-7.111,-0.126,0,,3639267,
+013-new-machine,d13c997,final (sign-off read constraints edited during the run),-0.255,-0.255,-0.930,0,fail (MxFil.a2 fill size),3639463,
+014-scan-in-gates,0d309b4,final (full sign-off),0.325,0,-0.165,0,0 (clean),3731461,

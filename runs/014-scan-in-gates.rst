@@ -86,3 +86,7 @@ power 102.29 mW, 46,358 synthesized cells by sign-off's count, 99,461 timed endp
 
 The pending rows are rewritten from these figures in the commit that records this run: the run 010 rows
 that nothing fails under are removed, and one row stands for each open miss.
+
+With those rows, ``signoff run --only routing,drc,slack,electrical,antenna,clocks`` on the same layout
+(16:42 to 17:19, ``014-pending-check.txt``) passed routing (6 of 6) and drc (3 of 3) and left antenna,
+slack, clocks and electrical open, each miss under its row.

@@ -32,19 +32,26 @@ foreach inst [$block getInsts] {
 if {[llength $sram_names] != 12} { error "floorplan: expected 12 SRAMs, found [llength $sram_names]" }
 
 # Size the die
-# The ring needs 31 slots a side, each a pad and a gap, plus one gap at the far corner. The core box
-# less the notch must hold the cells and SRAMs at the target utilization. The die is the larger of the
-# two, and growing the die widens the gaps between pads in whole 2 um steps.
+# The core box less the notch holds the cells and SRAMs at the target utilization, and the die is that
+# core box plus the pad ring band, rounded up so that the 31 pads a side leave an even number of um of
+# gaps; the ring needs at least a 2 um gap at each of its 32 places. The gaps are spread as evenly as
+# whole 2 um steps allow and closed with I/O fillers, so the die follows the utilization to within 2 um.
 set notch_fraction [expr {$notch_width_fraction * $notch_height_fraction}]
 set core_needed [expr {sqrt(($cell_area + $sram_area) / $target_utilization / (1.0 - $notch_fraction))}]
 set die_for_area [expr {$core_needed + 2 * $core_offset}]
-set pad_gap $pad_gap_min
-while {2 * ($io_offset + $pad_depth) + $pad_slots * ($pad_width + $pad_gap) + $pad_gap < $die_for_area} {
-    incr pad_gap 2
+set ring_pads [expr {2 * ($io_offset + $pad_depth) + $pad_slots * $pad_width}]
+set die_for_ring [expr {$ring_pads + ($pad_slots + 1) * $pad_gap_min}]
+set gap_total [expr {2 * int(ceil(($die_for_area - $ring_pads) / 2.0))}]
+if {$gap_total < ($pad_slots + 1) * $pad_gap_min} { set gap_total [expr {($pad_slots + 1) * $pad_gap_min}] }
+set die_size [expr {$ring_pads + $gap_total}]
+
+# Pad slot positions along a row: slot k starts after k pads and the first k + 1 gaps, each gap a whole
+# number of 2 um steps
+proc slot_offset {slot} {
+    global gap_total pad_slots pad_width
+    set steps [expr {$gap_total / 2}]
+    return [expr {$slot * $pad_width + 2 * (($slot + 1) * $steps / ($pad_slots + 1))}]
 }
-set pad_pitch [expr {$pad_width + $pad_gap}]
-set die_size [expr {2 * ($io_offset + $pad_depth) + $pad_slots * $pad_pitch + $pad_gap}]
-set die_for_ring [expr {2 * ($io_offset + $pad_depth) + $pad_slots * ($pad_width + $pad_gap_min) + $pad_gap_min}]
 
 # Snap the core box to sites and rows
 set core_x0 $core_offset
@@ -69,7 +76,8 @@ foreach line [list \
     [format "SRAM area (12 macros)                %.0f um2" $sram_area] \
     [format "die for the pad ring                 %.2f um" $die_for_ring] \
     [format "die for %.0f%% utilization             %.2f um" [expr {100 * $target_utilization}] $die_for_area] \
-    [format "die                                  %.2f um square, pad pitch %.0f um" $die_size $pad_pitch] \
+    [format "die                                  %.2f um square, %.0f um of pad gaps a side" $die_size $gap_total] \
+    [format "die area                             %.0f um2" [expr {$die_size * $die_size}]] \
     [format "core box                             %.2f x %.2f um at (%.2f %.2f)" $core_width $core_height $core_x0 $core_y0] \
     [format "notch                                %.2f x %.2f um" [expr {$core_x1 - $notch_x0}] [expr {$notch_y1 - $core_y0}]] \
     [format "utilization                          %.1f%% of the core box less the notch" $utilization]] {
@@ -138,11 +146,11 @@ make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset
 
 # Place signal and supply pads by slot
-set row_start [expr {$io_offset + $pad_depth + $pad_gap}]
+set row_start [expr {$io_offset + $pad_depth}]
 foreach row {IO_WEST IO_SOUTH IO_NORTH IO_EAST} {
     set slot 0
     foreach name $pad_rows($row) {
-        set location [expr {$row_start + $slot * $pad_pitch}]
+        set location [expr {$row_start + [slot_offset $slot]}]
         if {$name in {VDD VSS IOVDD IOVSS}} {
             set inst [lindex $supply_pads($name) 0]
             set supply_pads($name) [lrange $supply_pads($name) 1 end]
@@ -169,12 +177,12 @@ foreach port {ana_vbg ana_rext ana_atest} pin {vbg rext atest} {
     set pin_y [expr {$ana_y + [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
     set best [lindex $free_slots 0]
     foreach slot $free_slots {
-        set centre [expr {$row_start + $slot * $pad_pitch + $pad_width / 2}]
-        set best_centre [expr {$row_start + $best * $pad_pitch + $pad_width / 2}]
+        set centre [expr {$row_start + [slot_offset $slot] + $pad_width / 2}]
+        set best_centre [expr {$row_start + [slot_offset $best] + $pad_width / 2}]
         if {abs($centre - $pin_y) < abs($best_centre - $pin_y)} { set best $slot }
     }
     set free_slots [lsearch -all -inline -not -exact $free_slots $best]
-    place_pad -row IO_EAST -location [expr {$row_start + $best * $pad_pitch}] [[pad_of_port $port] getName]
+    place_pad -row IO_EAST -location [expr {$row_start + [slot_offset $best]}] [[pad_of_port $port] getName]
 }
 
 # Join the pad supply pins to the chip's four supply nets
@@ -185,7 +193,7 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 
 # Close the ring
-# Every gap is a whole number of 2 um, so fillers of 50, 20, 10 and 2 um close it. The 1 um and 5 um
+# Every gap is a whole number of 2 um steps, so fillers of 50, 20, 10 and 2 um close it. The 1 um and 5 um
 # fillers are left out because the smallest breaks the latch-up rule and the other leaves odd gaps.
 place_corners sg13g2_Corner
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {

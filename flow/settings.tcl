@@ -40,7 +40,7 @@ set build_dir build/flow
 
 # Pad ring
 # Pads stand in 31 slots a side between 180 um corners, 140 um in from the die edge (70 um seal ring
-# and 70 um bond pads). Neighbouring pads keep a 2 um filler between them, because some of the kit's
+# and 70 um bond pads). Neighbouring pads keep at least a 2 um filler between them, because some of the kit's
 # supply pads break its rules where they abut another cell.
 set io_offset 140.0
 set pad_depth 180.0

@@ -6,7 +6,8 @@ import sys
 
 import odb
 
-# Take the placed database, as in: openroad -python -exit scripts/check_floorplan.py DATABASE
+# Take the placed database and, optionally, the floorplan stage's size report, as in:
+# openroad -python -exit scripts/check_floorplan.py DATABASE [REPORT]
 database = sys.argv[1]
 failures = []
 
@@ -71,24 +72,23 @@ print(f"check_floorplan: cells {cell_area:.0f} um2, SRAMs {sram_area:.0f} um2, "
 check(sram_area > 0, "no SRAMs in the design")
 check(utilization <= 70.0, f"placed utilization {utilization:.1f}% leaves no room for the clock tree and repair")
 
-# Size the die against the synthesized netlist
-# At the floorplan the netlist has no scan flops or repair buffers. The die must be the larger of the
-# ring minimum (82 um pad pitch) and the outline at 53%. It grows in steps of 31 x 2 um, so a die above
-# the ring minimum must miss 53% one step smaller.
-size_report = "build/flow/reports/floorplan_size.txt"
+# Utilization at the floorplan
+# At the floorplan the netlist has no scan flops or repair buffers. The specification's starting
+# utilization is 53%: the floorplan stage sizes the die to it, and the check holds the figure that the
+# stage reports to within half a point, so that a die that is too large or too small fails.
+size_report = sys.argv[2] if len(sys.argv) > 2 else "build/flow/reports/floorplan_size.txt"
 try:
     text = open(size_report).read()
-    floorplan_utilization = float(re.search(r"utilization\s+([\d.]+)%", text).group(1))
-    pitch = float(re.search(r"pad pitch (\d+)", text).group(1))
-    area = sum(float(value) for value in re.findall(r"area.*?\s([\d.]+) um2", text))
-    print(f"check_floorplan: floorplan utilization {floorplan_utilization:.1f}%, pad pitch {pitch:.0f} um")
-    check(floorplan_utilization <= 53.0, f"floorplan utilization {floorplan_utilization:.1f}% is above 53%")
-    step = 31 * 2 + 2
-    smaller = 100.0 * area / ((core_width - step) * (core_height - step) * (1 - 0.35 * 0.40))
-    check(pitch == 82 or smaller > 53.0,
-          f"a die one step smaller would hold {smaller:.1f}%, so the die is larger than it needs to be")
+    floorplan_utilization = float(re.search(r"^utilization\s+([\d.]+)%", text, re.M).group(1))
+    reported_die = float(re.search(r"^die\s+([\d.]+) um square", text, re.M).group(1))
+    print(f"check_floorplan: {size_report}: floorplan utilization {floorplan_utilization:.1f}%, "
+          f"die {reported_die:.2f} um")
+    check(abs(floorplan_utilization - 53.0) <= 0.5,
+          f"floorplan utilization {floorplan_utilization:.1f}% is not within half a point of 53%")
+    check(abs(reported_die - die_width) < 0.01,
+          f"the floorplan report's die {reported_die:.2f} um is not the database's {die_width:.2f} um")
 except (OSError, AttributeError):
-    check(False, f"cannot read {size_report}")
+    check(False, f"cannot read the utilization and die from {size_report}")
 
 # Pads by side
 print("check_floorplan: pads")

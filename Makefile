@@ -129,14 +129,21 @@ $(BUILD)/hold/windflower.odb: $(BUILD)/hold/inputs.sha
 
 hold: $(BUILD)/hold/windflower.odb
 
-# Global routing, repair, antenna diodes and filler cells
+# Global routing: setup repair at slow, hold repair at fast and typical, then setup again and filler cells
 $(BUILD)/grt/inputs.sha: FORCE $(BUILD)/hold/windflower.odb flow/grt.tcl flow/rebuffer_chains.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
 		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp)
 
 $(BUILD)/grt/windflower.odb: $(BUILD)/grt/inputs.sha
 	@mkdir -p $(BUILD)/grt $(BUILD)/reports $(BUILD)/logs
-	$(call TIME,grt) $(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt.log
+	GRT_STEP=setup FLOW_CORNER=slow GRT_INPUT=hold/windflower.odb GRT_OUTPUT=grt/setup.odb \
+		$(call TIME,grt_setup) $(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt_setup.log
+	GRT_STEP=hold FLOW_CORNER=fast GRT_INPUT=grt/setup.odb GRT_OUTPUT=grt/hold_fast.odb \
+		$(call TIME,grt_hold_fast) $(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt_hold_fast.log
+	GRT_STEP=hold FLOW_CORNER=typ GRT_INPUT=grt/hold_fast.odb GRT_OUTPUT=grt/hold_typ.odb \
+		$(call TIME,grt_hold_typ) $(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt_hold_typ.log
+	GRT_STEP=finish FLOW_CORNER=slow GRT_INPUT=grt/hold_typ.odb GRT_OUTPUT=grt/windflower.odb \
+		$(call TIME,grt_finish) $(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/grt_finish.log
 
 grt: $(BUILD)/grt/windflower.odb
 
@@ -179,7 +186,7 @@ $(BUILD)/final/inputs.sha: FORCE $(BUILD)/eco/windflower.odb flow/final.tcl flow
 $(BUILD)/final/windflower.odb: $(BUILD)/final/inputs.sha
 	@mkdir -p $(BUILD)/final $(BUILD)/reports $(BUILD)/logs
 	$(call TIME,final) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
-	for scene in func:fast shift:slow shift:fast; do \
+	for scene in func:typ func:fast shift:slow shift:typ shift:fast bist:fast; do \
 		FLOW_MODE=$${scene%:*} FLOW_CORNER=$${scene#*:} $(OPENROAD) flow/report_scene.tcl 2>&1 \
 			| tee $(BUILD)/logs/report_$${scene/:/_}.log || exit 1; \
 	done

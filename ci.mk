@@ -45,7 +45,7 @@ scan-shift:
 # Clock tree check on the final layout
 clock-check: build/flow/final/windflower.odb
 	@mkdir -p build/clock_check
-	CLOCK_ODB=build/flow/final/windflower.odb CLOCK_SPEF=build/flow/final/windflower.spef \
+	CLOCK_ODB=build/flow/final/windflower.odb CLOCK_SPEF=build/flow/final/windflower_slow.spef \
 		CLOCK_REPORT=build/clock_check/final.txt openroad -no_splash -exit scripts/clock_check.tcl \
 		2>&1 | tee build/clock_check/final.log
 	@grep -q "^clock check: pass" build/clock_check/final.log

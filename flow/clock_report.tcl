@@ -38,6 +38,17 @@ foreach clock [dict keys $summary] {
             set lead [expr {$mean - [lindex [dict get $summary $clock $corner sram] 1]}]
             puts $report [format "%-10s %-11s SRAM lead %.3f ns" $clock $corner $lead]
             if {$lead < 1.0 || $lead > 1.5} { lappend clock_misses "$clock SRAM lead $lead ns at $corner is outside 1.0 to 1.5 ns" }
+
+            # Bound the SRAM branch's spread
+            # The SRAMs' address and data inputs get their hold from the lead, and an SRAM clocked after the
+            # branch's mean loses that much of it. In run 014 the latest SRAM clock pin stood 0.368 ns after
+            # the mean at slow (spread 0.609 ns), and that SRAM alone missed hold, by 0.165 ns at fast. With
+            # the spread held to 0.15 ns at slow, no SRAM stands more than 0.15 ns from the mean, which takes
+            # back over 0.2 ns of that loss at slow and about half as much at fast.
+            lassign [dict get $summary $clock $corner sram] sram_low sram_mean sram_high
+            set spread [expr {$sram_high - $sram_low}]
+            puts $report [format "%-10s %-11s SRAM spread %.3f ns" $clock $corner $spread]
+            if {$spread > 0.15} { lappend clock_misses "$clock SRAM clock pins spread over $spread ns at $corner, more than 0.15 ns" }
         }
     }
 }

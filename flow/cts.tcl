@@ -105,9 +105,11 @@ set_dont_touch [get_cells clk_core_register_delay]
 puts "cts: [llength $register_roots] register tree roots behind clk_core_register_delay: $root_names"
 
 # Build the SRAM branch
-# The tree builder cannot be run a second time in one session (CTS-0065), so the branch is built here: a
-# root buffer beside the pad, a chain of buffers to each group's centre, and leaf buffers of at most 8 clock
-# pins each. Chain buffers stand every 1,000 um along the route, near the best buffer spacing for this wire.
+# The tree builder cannot be run a second time in one session (CTS-0065), so the branch is built here as a
+# balanced tree: every SRAM clock pin sits behind the same number of buffers, and the chains from a hub
+# to the two groups make up the difference in wire length between the groups. In run 014 the branch was
+# a chain to each group's centre with the leaves fanned out from there, and its 16 pins spread from
+# 1.453 to 2.062 ns at slow on the extracted layout.
 proc add_clock_buffer {name master x y input_net} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -119,25 +121,33 @@ proc add_clock_buffer {name master x y input_net} {
     $inst setPlacementStatus PLACED
     return $net
 }
-proc add_clock_chain {name from to input_net} {
+proc distance {from to} {
     lassign $from from_x from_y
     lassign $to to_x to_y
-    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-    set count [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 1000.0]))))}]
+    return [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+}
+# Find the point a given length along the L-shaped route from one point to another, x first
+proc point_along {from to along} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set run_x [expr {abs($to_x - $from_x)}]
+    if {$along <= $run_x} {
+        return [list [expr {$from_x + ($to_x > $from_x ? 1 : -1) * $along}] $from_y]
+    }
+    return [list $to_x [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $run_x)}]]
+}
+# Put a chain of buffers along the route, every 1,000 um unless a count is given
+proc add_clock_chain {name from to input_net {count 0}} {
+    set length [distance $from $to]
+    if {$count == 0} { set count [chain_count $length] }
     set net $input_net
     for {set step 1} {$step <= $count} {incr step} {
-        set along [expr {$length * $step / double($count)}]
-        set run_x [expr {abs($to_x - $from_x)}]
-        if {$along <= $run_x} {
-            set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * $along}]
-            set y $from_y
-        } else {
-            set x $to_x
-            set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $run_x)}]
-        }
-        set net [add_clock_buffer ${name}_chain_$step sg13g2_buf_16 $x $y $net]
+        set net [add_clock_buffer ${name}_chain_$step sg13g2_buf_16 {*}[point_along $from $to [expr {$length * $step / double($count)}]] $net]
     }
     return $net
+}
+proc chain_count {length} {
+    return [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 1000.0]))))}]
 }
 proc centroid {points} {
     set sum_x 0
@@ -150,63 +160,115 @@ proc centroid {points} {
     return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
-# Split the SRAM clock pins into the west column and the north group
+# Split the SRAMs into the west column and the north group
+# Each SRAM has a clock pin and a BIST clock pin for each port, all on clk_core.
 set core_box [$block getCoreArea]
 set middle_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
-set groups {west {} north {}}
+set srams(west) [dict create]
+set srams(north) [dict create]
+set west_edge 0
 foreach iterm $sram_pins {
     lassign [pin_center $iterm] x y
-    dict lappend groups [expr {$x < $middle_x ? "west" : "north"}] [list $iterm $x $y]
+    set group [expr {$x < $middle_x ? "west" : "north"}]
+    dict lappend srams($group) [[$iterm getInst] getName] [list $iterm $x $y]
+    if {$group eq "west"} { set west_edge [expr {max($west_edge, [[[$iterm getInst] getBBox] xMax])}] }
 }
+if {[dict size $srams(west)] != 8 || [dict size $srams(north)] != 4} {
+    error "cts: expected 8 reorder SRAMs and 4 frame FIFO SRAMs on the clk_core pad net"
+}
+proc sram_point {members} { return [centroid [lmap member $members {lrange $member 1 2}]] }
 
-# Place the root beside the pad and chain to each group's centre
+# Lay out the west subtree
+# Each line's two SRAMs face its channel, so a leaf at the channel's centre drives the clock pins of both.
+# The column leaves no rows between lines, so the two middle buffers and the top stand on a spine just
+# east of the column, and each middle buffer drives the leaves of two neighbouring lines.
+set spine_x [expr {$west_edge + [ord::microns_to_dbu [expr {$macro_halo + 10.0}]]}]
+set west_srams [lsort -integer -index 2 [lmap {name members} $srams(west) {list $members {*}[sram_point $members]}]]
+set west_leaves {}
+for {set index 0} {$index < 8} {incr index 2} {
+    set pair [lrange $west_srams $index [expr {$index + 1}]]
+    set pins [concat {*}[lmap sram $pair {lindex $sram 0}]]
+    lappend west_leaves [list [sram_point $pins] [lmap member $pins {lindex $member 0}]]
+}
+set west_mids {}
+for {set index 0} {$index < 4} {incr index 2} {
+    set leaves [lrange $west_leaves $index [expr {$index + 1}]]
+    set y [lindex [centroid [lmap leaf $leaves {lindex $leaf 0}]] 1]
+    lappend west_mids [list [list $spine_x $y] $leaves]
+}
+set west_top [list $spine_x [lindex [centroid [lmap mid $west_mids {lindex $mid 0}]] 1]]
+
+# Lay out the north subtree
+# The frame FIFO SRAMs face the scheduler channel in two columns. Each SRAM's leaf stands on the channel's
+# centre line below or above its pins, each column's middle buffer between its two leaves, and the top
+# between the columns.
+set north_pins [concat {*}[dict values $srams(north)]]
+set north_y [lindex [sram_point $north_pins] 1]
+set north_leaves {}
+dict for {name members} $srams(north) {
+    lappend north_leaves [list [list [lindex [sram_point $members] 0] $north_y] [lmap member $members {lindex $member 0}]]
+}
+set north_leaves [lsort -integer -index {0 0} $north_leaves]
+set north_mids {}
+for {set index 0} {$index < 4} {incr index 2} {
+    set leaves [lrange $north_leaves $index [expr {$index + 1}]]
+    lappend north_mids [list [centroid [lmap leaf $leaves {lindex $leaf 0}]] $leaves]
+}
+set north_top [centroid [lmap mid $north_mids {lindex $mid 0}]]
+
+# Measure each subtree's wire from its top to the pins
+proc subtree_length {top mids} {
+    set mid [lindex $mids 0]
+    set leaf [lindex $mid 1 0]
+    set pin [lindex $leaf 1 0]
+    return [expr {[distance $top [lindex $mid 0]] + [distance [lindex $mid 0] [lindex $leaf 0]] + \
+        [distance [lindex $leaf 0] [pin_center $pin]]}]
+}
+set west_length [subtree_length $west_top $west_mids]
+set north_length [subtree_length $north_top $north_mids]
+
+# Put the hub where both groups see the same wire length
+# Along the route from the west top to the north top, the hub stands where the chain to the west top plus
+# the west subtree equals the chain to the north top plus the north subtree. Both chains get the same
+# number of buffers.
+set span [distance $west_top $north_top]
+set west_chain [expr {int(min(max(($span + $north_length - $west_length) / 2.0, 0), $span))}]
+set hub [point_along $west_top $north_top $west_chain]
+set north_chain [expr {$span - $west_chain}]
+set group_chain_buffers [chain_count [expr {max($west_chain, $north_chain)}]]
+puts [format "cts: SRAM subtrees %.0f um west and %.0f um north, hub chains %.0f um and %.0f um, %d buffers each" \
+    [ord::dbu_to_microns $west_length] [ord::dbu_to_microns $north_length] [ord::dbu_to_microns $west_chain] \
+    [ord::dbu_to_microns $north_chain] $group_chain_buffers]
+
+# Place the root beside the pad and chain to the hub
 lassign [pin_center [$core_pad findITerm p2c]] pad_x pad_y
 set root_point [list $pad_x [expr {max($pad_y, [$core_box yMin])}]]
 set sram_root_net [add_clock_buffer clk_core_sram_root sg13g2_buf_16 {*}$root_point $core_net]
-dict for {group members} $groups {
-    set sort_index [expr {$group eq "west" ? 2 : 1}]
-    set members [lsort -integer -index $sort_index $members]
-    set points {}
-    foreach member $members { lappend points [lrange $member 1 2] }
-    set group_net [add_clock_chain clk_core_sram_$group $root_point [centroid $points] $sram_root_net]
+set hub_net [add_clock_chain clk_core_sram_hub $root_point $hub $sram_root_net]
 
-    # Give each SRAM a leaf buffer beside its clock pins, and drive at most 8 leaves from each spine buffer
-    # at the group's centre. Leaves of 8 pins spread along a column gave the SRAM clock pins a 0.93 ns slew
-    # and 0.35 ns of wire at global route, which raised their library hold time to 1.5 ns.
-    set by_sram [dict create]
-    foreach member $members {
-        dict lappend by_sram [[[lindex $member 0] getInst] getName] $member
-    }
-    set srams [dict keys $by_sram]
-    set spines [expr {int(ceil([llength $srams] / 8.0))}]
-    for {set spine 0} {$spine < $spines} {incr spine} {
-        set spine_srams [lrange $srams [expr {$spine * 8}] [expr {$spine * 8 + 7}]]
-        set points {}
-        foreach sram $spine_srams {
-            foreach member [dict get $by_sram $sram] { lappend points [lrange $member 1 2] }
-        }
-        set spine_net [expr {$spines == 1 ? $group_net :
-            [add_clock_buffer clk_core_sram_${group}_spine_$spine sg13g2_buf_16 {*}[centroid $points] $group_net]}]
-        foreach sram $spine_srams {
-            set points {}
-            foreach member [dict get $by_sram $sram] { lappend points [lrange $member 1 2] }
-            set leaf_index [lsearch $srams $sram]
-            set leaf_net [add_clock_buffer clk_core_sram_${group}_leaf_$leaf_index sg13g2_buf_8 \
-                {*}[centroid $points] $spine_net]
-            foreach member [dict get $by_sram $sram] { [lindex $member 0] connect $leaf_net }
+# Build both subtrees behind equal chains, each chain's last buffer at its subtree's top
+foreach group {west north} top [list $west_top $north_top] mids [list $west_mids $north_mids] {
+    set top_net [add_clock_chain clk_core_sram_$group $hub $top $hub_net $group_chain_buffers]
+    set leaf_index 0
+    foreach mid $mids mid_index {0 1} {
+        set mid_net [add_clock_buffer clk_core_sram_${group}_mid_$mid_index sg13g2_buf_16 {*}[lindex $mid 0] $top_net]
+        foreach leaf [lindex $mid 1] {
+            set leaf_net [add_clock_buffer clk_core_sram_${group}_leaf_$leaf_index sg13g2_buf_8 {*}[lindex $leaf 0] $mid_net]
+            foreach pin [lindex $leaf 1] { $pin connect $leaf_net }
+            incr leaf_index
         }
     }
-    puts "cts: $group SRAM group: [llength $srams] SRAMs, [llength $members] clock pins, $spines spine buffers"
+    puts "cts: $group SRAM subtree: $leaf_index leaves"
 }
 
 # Chain from the root to the divider, and a delay cell beside the divider
-# In shift mode the divider is one of clk_core's port registers. Straight off its chain it was clocked
-# 1.29 ns before the mean of the others at slow in run 010, against sign-off's 1.2 ns. The smallest delay
-# cell (0.26 ns at slow, as measured at the register tree's root) brings it to about 1.0 ns. A larger one
-# would take more from out_ready's setup in function mode (0.53 ns left at slow in run 010), which counts
-# from the out_clk pin.
+# In shift mode the divider is one of clk_core's port registers. Behind the smallest delay cell
+# (sg13g2_dlygate4sd1_1, 0.26 ns at slow) it was clocked 1.432 ns before the mean of the others at slow in
+# run 014, against sign-off's 1.2 ns. sg13g2_dlygate4sd3_1 is at least 0.28 ns slower at slow in the
+# kit's Liberty, which brings the divider under 1.2 ns. It takes the same time from out_ready's setup in
+# function mode, which counts from the out_clk pin.
 set divider_chain_net [add_clock_chain clk_core_divider $root_point [pin_center $divider_clock] $sram_root_net]
-set divider_delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] clk_core_divider_delay]
+set divider_delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] clk_core_divider_delay]
 set divider_net [odb::dbNet_create $block clk_core_divider_delayed]
 $divider_net setSigType CLOCK
 [$divider_delay findITerm A] connect $divider_chain_net
@@ -269,8 +331,8 @@ puts "cts: [llength $divider_loads] divider loads behind divider_load_buffer"
 
 # Route the trunks at double width and spacing
 # The trunk runs from the clk_core pad to the first level of the tree, and the forwarded clock from the
-# divider to the out_clk pad. The SRAM and divider chains get the same rule, which halves their wire
-# resistance.
+# divider to the out_clk pad. The SRAM branch's chains and middle buffers and the divider chain get
+# the same rule, which halves their wire resistance.
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
 set trunk_nets [list $core_net $out_clk_net $register_delay_net]
 foreach iterm [concat [$core_net getITerms] [$register_delay_net getITerms]] {
@@ -280,7 +342,7 @@ foreach iterm [concat [$core_net getITerms] [$register_delay_net getITerms]] {
     }
 }
 foreach net [$block getNets] {
-    if {[string match clk_core_sram_*_chain_*_out [$net getName]] || [string match clk_core_divider_chain_*_out [$net getName]]} {
+    if {[regexp {^clk_core_(sram_.*_(chain_\d+|mid_\d)|divider_chain_\d+)_out$} [$net getName]]} {
         lappend trunk_nets $net
     }
 }
@@ -302,7 +364,7 @@ step_done "constraints on the built trees"
 # Repair setup at the slow corner
 # Hold is repaired at the fast corner in sessions of its own.
 set_dont_touch [get_nets [$out_clk_net getName]]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 step_done "setup repair"
 detailed_placement
 check_placement -verbose

@@ -1,18 +1,21 @@
 # Windflower global routing
+# GRT_STEP picks the session: setup repair at slow, hold repair at fast and then typical, and the finish
+# at slow, each on global-route parasitics. GRT_INPUT and GRT_OUTPUT name the databases under the build folder.
 source flow/settings.tcl
 set_thread_count $thread_count
 
 source flow/corner.tcl
-read_db $build_dir/hold/windflower.odb
+read_db $build_dir/$::env(GRT_INPUT)
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source flow/rc.tcl
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+set grt_step $::env(GRT_STEP)
 
 set step_start [clock seconds]
 proc step_done {name} {
-    puts [format "grt: %s took %d s" $name [expr {[clock seconds] - $::step_start}]]
+    puts [format "grt: %s %s took %d s" $::grt_step $name [expr {[clock seconds] - $::step_start}]]
     set ::step_start [clock seconds]
 }
 
@@ -32,40 +35,99 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/grt_congestion_$grt_step.rpt -verbose
+estimate_parasitics -global_routing
 step_done "global route"
 
-# Repair setup with global-route parasitics
-# Buffer removal is skipped so that the hold buffers of the fast-corner sessions stay.
-# Slew and capacitance are repaired without a margin: with 20% margins the repair's own incremental
-# global route stopped on congestion (GRT-0232) in run 011's first attempt. The capacitance estimates
-# carry sign-off's slow-corner factor of 1.12 instead (flow/rc.tcl).
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
-source flow/rebuffer_chains.tcl
-remove_rebuffer_chains
+switch $grt_step {
+    setup {
+        # Repair slew, capacitance and setup
+        # Buffer removal is skipped so that the hold buffers of the placement sessions stay. On run 014's
+        # layout the extracted capacitance of the 1,670 nets over 100 fF at global route was 0.954 times the
+        # estimate at the median, 1.252 at the 90th percentile and 1.757 at the 99th, so slew and
+        # capacitance are repaired with a 25% margin. The nets beyond that, which had missed at sign-off,
+        # were reset nets and SRAM nets that routed around the SRAMs (up to 3.13 times), and placement now
+        # builds those by intent.
+        repair_design -slew_margin 25 -cap_margin 25
+        repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+        source flow/rebuffer_chains.tcl
+        remove_rebuffer_chains
+    }
+    hold {
+        # Repair hold
+        # Placement estimates had shown u_line0.u_rbuf.u_ram0's clock pin early, and it came out the SRAM
+        # branch's latest once routed (run 014: -0.165 ns at fast on its inputs). Hold is repaired again here
+        # at fast and typical on global-route parasitics, with a margin for the rest of the gap to extraction.
+        set hold_margin [expr {$flow_corner eq "fast" ? 0.08 : 0.05}]
+        repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+
+        # Upsize the clock buffers whose sinks see over 130 ps at typical
+        # Sign-off holds every clock pin to 150 ps at typical, and one pin read 152.85 ps in run 014 (a
+        # PTM-TC register behind a tree leaf). The target keeps 20 ps for the gap to extraction.
+        if {$flow_corner eq "typ"} {
+            set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+                sg13g2_buf_8 sg13g2_buf_16}
+            for {set pass 1} {$pass <= 3} {incr pass} {
+                set drivers [dict create]
+                set worst 0.0
+                foreach pin [all_registers -clock_pins] {
+                    set slew [sta::time_sta_ui [get_property $pin slew_max]]
+                    set worst [expr {max($worst, $slew)}]
+                    if {$slew <= 0.130} continue
+                    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+                        dict set drivers [get_full_name [get_cells -of_objects $driver]] $slew
+                    }
+                }
+                set upsized 0
+                dict for {name slew} $drivers {
+                    set master [get_property [get_cells $name] ref_name]
+                    if {![dict exists $next_size $master]} {
+                        puts [format "grt: clock pin slew %.3f ns behind %s (%s), not a buffer" $slew $name $master]
+                        continue
+                    }
+                    replace_cell [get_cells $name] [dict get $next_size $master]
+                    incr upsized
+                }
+                puts [format "grt: clock slew pass %d, worst clock pin %.3f ns at typical, %d buffers upsized" $pass $worst $upsized]
+                if {$upsized == 0} break
+                estimate_parasitics -global_routing
+            }
+        }
+    }
+    finish {
+        # Repair the setup that hold buffers took at slow
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_finish_repair.rpt
+        step_done "setup repair"
+
+        # Fill the rows ahead of detailed routing
+        # Decap cells are left out because they break the Metal1 spacing rule M1.b beside some cells.
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        check_placement -verbose
+        global_connect
+        step_done "filler placement"
+
+        # Report timing and the trees at global route
+        estimate_parasitics -global_routing
+        set report_stage grt
+        source flow/timing_report.tcl
+        set clock_report_file $build_dir/reports/clock_tree_grt.txt
+        source flow/clock_report.tcl
+        report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/grt_electrical.txt
+        write_db $build_dir/$::env(GRT_OUTPUT)
+        exit
+    }
+    default { error "grt: unknown step $grt_step" }
+}
+
+# Route the changed nets
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_${grt_step}_repair.rpt
 step_done "repair"
 
-# Protect long nets against antenna charge
-# Antennas are repaired after detailed routing (flow/drt.tcl). Here, in both of run 011's attempts, the
-# antenna checker spent over 20 minutes on the global routes of one net on a single thread, and was stopped.
-
-# Fill the rows ahead of detailed routing
-# Decap cells are left out because they break the Metal1 spacing rule M1.b beside some cells.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-step_done "filler placement"
-
-# Report timing at global route
-estimate_parasitics -global_routing
-set report_stage grt
+set report_stage grt_${grt_step}
 source flow/timing_report.tcl
-set clock_report_file $build_dir/reports/clock_tree_grt.txt
-source flow/clock_report.tcl
-
-write_db $build_dir/grt/windflower.odb
+write_db $build_dir/$::env(GRT_OUTPUT)

@@ -107,6 +107,180 @@ step_done "tie cells"
 source flow/scan_stitch.tcl
 step_done "scan stitching"
 
+# Put drivers and first loads at the SRAM pins
+# In run 014 SRAM address and data inputs reached 0.761 ns of slew at slow (limit 0.595 ns) and data
+# outputs 73.4 fF (limit 64 fF) on the extracted routes, where placement estimates had met both. A buffer
+# beside each logic-driven input pin drives that pin alone over a few um, which also keeps the nets into the
+# SRAMs short, since their LEF carries no antenna data. A data output whose loads reach more than 150 um
+# from the pin gets a buffer beside the pin that drives them. The buffers stand just outside the halo, and
+# timing repair runs without buffer removal from here on, so that they stay.
+proc pin_side_point {iterm} {
+    set pin [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set offset [ord::microns_to_dbu [expr {$::macro_halo + 2.0}]]
+    set gaps [list [expr {$y - [$macro yMin]}] bottom [expr {[$macro yMax] - $y}] top \
+        [expr {$x - [$macro xMin]}] left [expr {[$macro xMax] - $x}] right]
+    switch [lindex [lsort -integer -stride 2 -index 0 $gaps] 1] {
+        bottom { return [list $x [expr {[$macro yMin] - $offset}]] }
+        top { return [list $x [expr {[$macro yMax] + $offset}]] }
+        left { return [list [expr {[$macro xMin] - $offset}] $y] }
+        right { return [list [expr {[$macro xMax] + $offset}] $y] }
+    }
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+set sram_buffers {in 0 out 0}
+set out_reach [ord::microns_to_dbu 150.0]
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[string match *CLK [[$iterm getMTerm] getName]]} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        lassign [pin_side_point $iterm] x y
+        if {[$iterm isInputSignal]} {
+            if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+            set kind in
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] sram_in_buffer_[dict get $sram_buffers in]]
+            set pin_net [odb::dbNet_create $block sram_in_net_[dict get $sram_buffers in]]
+            $iterm disconnect
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $pin_net
+            $iterm connect $pin_net
+        } else {
+            set reach 0
+            foreach load [$net getITerms] {
+                if {$load eq $iterm} continue
+                set box [$load getBBox]
+                set reach [expr {max($reach, abs([$box xMin] - $x) + abs([$box yMin] - $y))}]
+            }
+            if {$reach <= $out_reach} continue
+            set kind out
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] sram_out_buffer_[dict get $sram_buffers out]]
+            set load_net [odb::dbNet_create $block sram_out_net_[dict get $sram_buffers out]]
+            foreach load [$net getITerms] {
+                if {$load eq $iterm} continue
+                $load disconnect
+                $load connect $load_net
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $load_net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict incr sram_buffers $kind
+    }
+}
+puts "place: [dict get $sram_buffers in] SRAM input pins and [dict get $sram_buffers out] SRAM data outputs buffered at the pin"
+step_done "SRAM pin buffers"
+
+# Build the reset and test_mode distribution
+# Each reset synchroniser's output (through its OR with test_mode) drives thousands of reset pins, and the
+# test_mode pad every reset OR and clock mux. Left to repair, the reset nets got chains of sg13g2_buf_1
+# spanning up to 700 um (2.83 ns of slew at slow against 2.507 ns in run 014), and the test_mode pad,
+# held constant by case analysis, none at all (1.58 ns against the pad's 1.2 ns). Each such net gets a
+# placed tree: its loads are split by position into at most 8 groups, each behind a buffer at the group's
+# centre, down to groups of 8 pins.
+proc build_tree {net prefix} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $loads] <= 8} { return 0 }
+
+    # Drive the tree from a root buffer beside the driver
+    set block [ord::get_db_block]
+    set driver_box [[net_driver $net] getBBox]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${prefix}_root_[incr ::tree_buffers]]
+    set root_net [odb::dbNet_create $block [$root getName]_net]
+    foreach load $loads { [lindex $load 0] disconnect }
+    [$root findITerm A] connect $net
+    [$root findITerm X] connect $root_net
+    foreach load $loads { [lindex $load 0] connect $root_net }
+    $root setLocation [$driver_box xMin] [$driver_box yMin]
+    $root setPlacementStatus PLACED
+    return [expr {1 + [tree_level $root_net $loads $prefix]}]
+}
+proc tree_level {net loads prefix} {
+    set count [llength $loads]
+    if {$count <= 8} { return 0 }
+    set groups [expr {min(8, int(ceil($count / 8.0)))}]
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set loads [lsort -integer -index 1 $loads]
+    set clusters {}
+    set start 0
+    set groups_left $groups
+    for {set column 0} {$column < $columns} {incr column} {
+        set rows [expr {int(ceil($groups_left / double($columns - $column)))}]
+        set size [expr {int(round(($count - $start) * $rows / double($groups_left)))}]
+        set slice [lsort -integer -index 2 [lrange $loads $start [expr {$start + $size - 1}]]]
+        set row_start 0
+        for {set row 0} {$row < $rows} {incr row} {
+            set row_size [expr {int(round(([llength $slice] - $row_start) / double($rows - $row)))}]
+            lappend clusters [lrange $slice $row_start [expr {$row_start + $row_size - 1}]]
+            incr row_start $row_size
+        }
+        incr start $size
+        incr groups_left -$rows
+    }
+    set block [ord::get_db_block]
+    set added 0
+    foreach cluster $clusters {
+        if {[llength $cluster] == 0} continue
+        set sum_x 0
+        set sum_y 0
+        foreach load $cluster {
+            incr sum_x [lindex $load 1]
+            incr sum_y [lindex $load 2]
+            [lindex $load 0] disconnect
+        }
+        set name ${prefix}_[incr ::tree_buffers]
+        set master [expr {[llength $cluster] <= 8 ? "sg13g2_buf_2" : "sg13g2_buf_8"}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set cluster_net [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $cluster_net
+        foreach load $cluster { [lindex $load 0] connect $cluster_net }
+        $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+        $buffer setPlacementStatus PLACED
+        incr added [expr {1 + [tree_level $cluster_net $cluster $prefix]}]
+    }
+    return $added
+}
+set ::tree_buffers 0
+lassign [pad_net test_mode p2c] test_mode_pad test_mode_net
+puts "place: test_mode tree, [build_tree $test_mode_net test_mode_tree] buffers"
+set reset_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set reset_pins 0
+    set pins 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr pins
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} { incr reset_pins }
+    }
+    if {$reset_pins < 64 || 2 * $reset_pins < $pins} continue
+    set driver [net_driver $net]
+    set added [build_tree $net reset_tree]
+    puts "place: reset net [$net getName] from [[$driver getInst] getName], $pins pins, $added tree buffers"
+    incr reset_nets
+}
+if {$reset_nets == 0} { error "place: no reset net found" }
+set test_mode_loads [expr {[llength [$test_mode_net getITerms]] - 1}]
+if {$test_mode_loads > 8} { error "place: the test_mode pad still drives $test_mode_loads pins" }
+step_done "reset and test_mode trees"
+
 # Repair slew, load and fanout, then setup
 # The divider's net to the out_clk pad gets no buffer, so the forwarded clock stays one flop and a pad.
 set_dont_touch [get_nets [$out_clk_net getName]]
@@ -118,14 +292,14 @@ if {$effort eq "full"} {
     if {$scan_en_loads > 8} { error "place: the scan_en pad still drives $scan_en_loads pins" }
     puts "place: the scan_en pad drives $scan_en_loads pins"
     step_done "design repair"
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
     step_done "timing repair"
     detailed_placement
     optimize_mirroring
 
     # Repair again what legalisation undid
     estimate_parasitics -placement
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
 }
 detailed_placement
 check_placement -verbose

@@ -15,21 +15,21 @@ set lef_files [list \
     $kit_dir/sg13g2_sram/lef/$sram_2p.lef \
     views/wf_ana.lef]
 
-# Liberty at the slow corner, which every stage up to placement times against
-set slow_liberty_files [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-    $kit_dir/sg13g2_sram/lib/${sram_1p}_slow_1p08V_125C.lib \
-    $kit_dir/sg13g2_sram/lib/${sram_2p}_slow_1p08V_125C.lib \
-    views/wf_ana_slow_1p08V_125C.lib]
-
-# Liberty at the fast corner, which hold repair reads from the clock tree on
-set fast_liberty_files [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-    $kit_dir/sg13g2_sram/lib/${sram_1p}_fast_1p32V_m55C.lib \
-    $kit_dir/sg13g2_sram/lib/${sram_2p}_fast_1p32V_m55C.lib \
-    views/wf_ana_fast_1p32V_m40C.lib]
+# Liberty of each corner
+# The standard cells are timed from the flow platform's copy of the kit's library (revision 0.1.3), which
+# is the one that sign-off reads; the kit's own revision 0.1.4 has other tables for the a21oi, a22oi,
+# o21ai, nand4 and nor4 cells and the scan flops with both outputs. The slow corner times every stage up
+# to placement, and the fast one hold repair from the clock tree on.
+foreach corner {slow typ fast} pvt {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} \
+        io {slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C} \
+        sram {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C} ana {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
+    set ${corner}_liberty_files [list \
+        $platform_dir/lib/sg13g2_stdcell_$pvt.lib \
+        $kit_dir/sg13g2_io/lib/sg13g2_io_$io.lib \
+        $kit_dir/sg13g2_sram/lib/${sram_1p}_$sram.lib \
+        $kit_dir/sg13g2_sram/lib/${sram_2p}_$sram.lib \
+        views/wf_ana_$ana.lib]
+}
 
 # Cells that repair must not use
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold

@@ -122,6 +122,37 @@ All digital pins are 3.3 V I/O cells (IOPadIn for inputs, IOPadOut16mA for outpu
      - 
      - analog test bus
 
+The ring holds 92 pads of the kit's I/O cells. Each pad's place and bond pad are in the Windflower-DTU
+pinout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad cell
+     - pins
+     - pads
+   * - ``sg13g2_IOPadIn``
+     - every input
+     - 30
+   * - ``sg13g2_IOPadOut16mA``
+     - every output
+     - 41
+   * - ``sg13g2_IOPadAnalog``
+     - every analog pin
+     - 3
+   * - ``sg13g2_IOPadVdd``
+     - VDD, core supply
+     - 5
+   * - ``sg13g2_IOPadVss``
+     - VSS, core ground
+     - 5
+   * - ``sg13g2_IOPadIOVdd``
+     - IOVDD, I/O supply
+     - 4
+   * - ``sg13g2_IOPadIOVss``
+     - IOVSS, I/O ground
+     - 4
+
 Timing at the pins
 ------------------
 

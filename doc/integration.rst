@@ -1,47 +1,361 @@
-Integration notes
-=================
+Windflower-DTU integration notes
+================================
 
-Windflower-DTU is one flat chip with its own pad ring. These notes give what you need to place it on a board
-and to bring it up. The pins, registers and timing at the pins are in the interface document.
+Windflower-DTU is one flat chip in IHP SG13G2 with its own ring of 92 pads around an L-shaped core. The
+temperature sensor and bandgap (``wf_ana``) sit in the notch at the lower right of the core. These notes give
+what you need to put the chip on a board, bring it up and test it, and what the analog group needs to finish
+``wf_ana``. The pins, registers and port budgets are in the Windflower-DTU interface document, and each pad's
+number, place and bond pad are in the Windflower-DTU pinout, which ``make pinout`` generates from the final
+database. Measured figures are those of run 014, the last full sign-off run. The design is not signed off.
 
 Supplies and pads
 -----------------
 
-The core runs from VDD (1.2 V nominal, 1.08 V to 1.32 V) on five VDD and five VSS pads, and the I/O cells from
-IOVDD (3.3 V) on four IOVDD and four IOVSS pads. Every signal output is an IOPadOut16mA and may drive up to
-5 pF. Inputs are IOPadIn. The three analog pins (``ana_vbg``, ``ana_rext``, ``ana_atest``) go through
-IOPadAnalog cells straight to the temperature sensor and bandgap.
+The core runs from VDD and VSS on five pads each, and the I/O cells from IOVDD and IOVSS on four pads each.
+The sign-off timing covers VDD from 1.08 V to 1.32 V with the I/O cells from 3.0 V to 3.6 V, and temperatures
+from -40 °C to 125 °C. The typical corner is 1.2 V, 3.3 V and 25 °C.
 
-Bring-up
---------
+Every digital input is an ``sg13g2_IOPadIn`` and every digital output an ``sg13g2_IOPadOut16mA``. The three
+analog pins ``ana_vbg``, ``ana_rext`` and ``ana_atest`` pass through ``sg13g2_IOPadAnalog`` cells to
+``wf_ana``. The value of the bias resistor on ``ana_rext`` and the loads allowed on ``ana_vbg`` and
+``ana_atest`` have not been given yet.
 
-1. Hold ``rst_n`` low while ``clk_core`` runs, keep ``test_mode`` and ``scan_en`` low, then release
-   ``rst_n``.
-2. Read ``ID`` (0x5746_4454) and ``PARAMS`` over SPI to check the link and the reorder size.
-3. For each line in use, write ``CONFIG`` with its codeword size, codewords per DTU and the enable bit, and
+Power-up, reset and bring-up
+----------------------------
+
+No order of the VDD and IOVDD supplies has been specified or analysed for this chip.
+
+1. Keep ``test_mode`` and ``scan_en`` low, and hold ``rst_n`` low until both supplies are up and
+   ``clk_core`` runs.
+2. Release ``rst_n``. It asserts asynchronously, but its release passes two-flop synchronisers, so it
+   reaches the core after two rising edges of ``clk_core`` and the PHY side only after two of ``phy_clk``.
+   The testbench holds ``rst_n`` low for 200 ns with the clocks running. No shorter time has been checked.
+3. Read ``ID`` (0x5746_4454) and ``PARAMS`` over SPI to check the link and the reorder size.
+4. For each line in use, write ``CONFIG`` with its codeword size, codewords per DTU and the enable bit, and
    set ``MAX_DELAY`` and ``MAX_FRAME`` if the defaults do not fit.
-4. Start the PHY. Each line locks on its own, which ``CHIP_STATUS`` shows, and frames appear at the output.
+5. Start the PHY. Each line locks on its own, which ``CHIP_STATUS`` shows, and frames appear at the output.
 
-The PHY clock may start or stop at any time. Words that arrive while the PHY side is in reset are counted in
-``PHY_DROPPED``, and every line then finds its DTU alignment again.
+While ``rst_n`` is low, SPI reads return 0xFFFF_FFFF, writes are ignored, ``out_valid`` is low and PHY words
+are lost without being counted. ``wf_ana`` is off after reset (``ANA_CONTROL`` reads 0x20), and
+``ANA_CONTROL`` [0] turns it on.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - frequency
+     - uncertainty in the constraints, setup and hold
+   * - ``clk_core``
+     - the board
+     - 117.5 MHz (8.51 ns) in operation and BIST, at most 25 MHz (40 ns) in scan shift
+     - 0.25 ns and 0.05 ns
+   * - ``phy_clk``
+     - the PHY, forwarded with its data
+     - 100 MHz (10 ns)
+     - 0.30 ns and 0.05 ns
+   * - ``spi_sclk``
+     - the SPI master, only during transfers
+     - at most 20 MHz (50 ns)
+     - 0.25 ns and 0.05 ns
+   * - ``out_clk`` (output)
+     - ``clk_core`` divided by 2 in the chip
+     - 58.75 MHz (17.02 ns)
+     - 0.25 ns and 0.05 ns
+
+``clk_core``, ``phy_clk`` and ``spi_sclk`` are mutually asynchronous, and the constraints give each a 50%
+duty cycle. In test mode ``phy_clk`` and ``spi_sclk`` are not used, because every flop runs on ``clk_core``.
+
+Board loads and timing at the pins
+----------------------------------
+
+The timing assumes that every digital input is driven as by an ``sg13g2_buf_4`` and that every digital output
+drives 5 pF. The analog pins get neither. The 5 pF lie above the output pad's Liberty limit (2.1 pF at the
+slow corner) but inside its delay tables (10 pF), and the sign-off holds the pads to those tables. Cell and
+wire delays carry 5% on-chip variation, and the analog pads 10%.
+
+The budgets are given in the interface document, section Timing at the pins. Run 014's sign-off met them in
+function mode with the slacks below. Each is the smallest slack of an endpoint whose worst path starts or
+ends at those pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - setup slack at slow
+     - hold slack at fast
+   * - PHY inputs
+     - 0.671 ns
+     - 0.236 ns
+   * - ``out_*`` outputs
+     - 4.102 ns
+     - 0.080 ns
+   * - ``out_ready``
+     - 0.643 ns
+     - met, with no figure of its own
+   * - ``spi_csn``, ``spi_mosi``
+     - 26.829 ns
+     - 0.390 ns
+   * - ``spi_miso``
+     - 22.584 ns
+     - 2.036 ns
+
+Output port
+~~~~~~~~~~~
+
+``out_clk`` comes from a divider flop beside its pad, and every output is launched on the ``clk_core`` edge
+on which ``out_clk`` rises. At the pins the outputs therefore change just after a rising edge of ``out_clk``
+and hold until just after the next one, and your receiver samples them on that next rising edge. The
+constraints make each output settle at least 8.5 ns before that edge at the pin (maximum output delay 8.5 ns
+in the 17.02 ns period) and hold until the edge (minimum output delay 0). Because the minimum output delay is
+0, the chip gives your receiver no hold time beyond the 0.080 ns margin above. Use a
+receiver whose hold time is 0 or less, and keep the ``out_clk`` trace no longer than the data traces.
+
+Drive ``out_ready`` from the rising edge of ``out_clk``. It may change from that edge on and must settle
+within 8.5 ns, and the chip takes it on the next rising edge of ``out_clk``.
+
+SPI
+~~~
+
+SPI runs in mode 0 at up to 20 MHz, as the interface document describes. The chip takes ``spi_csn`` and
+``spi_mosi`` on the rising edge of ``spi_sclk``, and its budget lets them settle up to 20 ns after the
+previous rising edge. At 20 MHz a master that changes ``spi_mosi`` on the falling edge delivers it 25 ns after
+the rising edge plus its own delay, which is later than that budget. Run 014's 26.829 ns of setup slack on
+these inputs at slow covers that case, but no constraint holds it. ``spi_miso`` changes just after each rising
+edge and is valid within 30 ns, which leaves your master 20 ns before the next rising edge. Keep ``spi_csn``
+high for at least 100 ns between transfers.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - figure
+     - from
+   * - workload (all four lines at full rate and retransmitting, output saturated), typical corner
+     - 102.29 mW, of which 15.04 mW in the pad cells
+     - sign-off power check, run 014
+   * - memory BIST against the workload, final netlist, typical corner
+     - 94.86 mW against 108.82 mW (ratio 0.872)
+     - ``make bist-power``, run 014
+   * - static IR drop at the workload's power
+     - 0.59% on VDD, 0.52% on VSS
+     - ``make em-check``, run 014
+
+The two workload figures differ because each check takes its activity from its own simulation of the
+workload. Neither includes ``wf_ana``, whose views state no power, and the IR drop of IOVDD and IOVSS was not
+analysed.
+
+Test procedures
+---------------
+
+Scan test
+~~~~~~~~~
+
+The flow swaps every flop for a scan flop and stitches eight chains after placement. Chain i takes its scan
+input on ``phy_data[i]`` and shows its end on ``out_data[i]``. The order of the flops in each chain is
+recorded by the flow with each netlist (``build/flow/place/scan_chains.txt``), and the lengths follow from
+the flop count.
+
+.. list-table:: Chains in run 014
+   :header-rows: 1
+
+   * - chains
+     - scan in
+     - scan out
+     - flops per chain
+   * - 0 to 2
+     - ``phy_data[0]`` to ``phy_data[2]``
+     - ``out_data[0]`` to ``out_data[2]``
+     - 1,464
+   * - 3 to 7
+     - ``phy_data[3]`` to ``phy_data[7]``
+     - ``out_data[3]`` to ``out_data[7]``
+     - 1,465
+
+1. Set ``test_mode`` high and keep it high for the whole test. Every flop then runs on ``clk_core`` and every
+   reset is held inactive, so ``rst_n`` has no effect.
+2. Hold ``phy_data[15:8]``, ``phy_line[1:0]``, ``phy_cw_start``, ``phy_uncorr``, ``phy_valid``,
+   ``out_ready``, ``spi_csn`` and ``spi_mosi`` at 0. The shift-mode timing assumes them at 0, because the
+   kit's scan flops check hold at their data pins in every mode.
+3. With ``clk_core`` stopped or slow, raise ``scan_en``.
+4. Shift at up to 25 MHz. Apply the scan-in bits on ``phy_data[7:0]`` at most 10 ns after a rising edge of
+   ``clk_core``, and strobe ``out_data[7:0]`` in the last 10 ns before the next rising edge. A bit taken on
+   ``phy_data[i]`` appears on ``out_data[i]`` after as many rising edges as chain i has flops.
+5. With ``clk_core`` stopped or slow, lower ``scan_en``, apply the capture clock, and raise ``scan_en``
+   again to shift the result out while the next pattern shifts in.
+6. After the test, lower ``scan_en`` and ``test_mode`` and reset the chip with ``rst_n``.
+
+Each chain's first flop takes ``phy_data[i]`` through an AND gate with ``scan_en``, so the chains see the scan
+inputs only while ``scan_en`` is high, and in operation that flop's scan input stays at 0. The multiplexers in
+front of ``out_data[7:0]`` are switched by ``scan_en`` alone, whatever ``test_mode`` holds, so keep
+``scan_en`` low in operation. Clock gates take ``scan_en`` as their test enable.
+
+Run 014's sign-off met the shift-mode port budgets at slow and fast, with a smallest margin of 0.189 ns of
+hold on paths from the scan inputs at fast. The scan shift simulation of run 014's final netlist passed (1,883
+bits through the 8 chains). No timing mode covers capture (``test_mode`` high, ``scan_en`` low), and the
+project has no test patterns.
 
 Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- on the 12 SRAMs one at a time, line 0 to 3 and in each line ``u_rbuf.u_ram0``,
+``u_rbuf.u_ram1`` and ``u_ffifo.u_ram``, at the functional clock. You start it and read its result over SPI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - SPI transfer
+     - what you see
+   * - 1
+     - write 0x0000_0001 to ``BIST_CONTROL`` (command 0x02, address 0x05)
+     - BIST starts once the frame being sent has ended
+   * - 2
+     - read ``BIST_STATUS`` (command 0x03, address 0x06) until bit 1 (done) is set
+     - 0x0000_0001 while BIST runs, and ``CHIP_STATUS`` [8] set
+   * - 3
+     - read ``BIST_STATUS`` once more
+     - 0x0000_0006 (done and pass) when every SRAM passes, otherwise a fail flag per SRAM in [27:16]
+
+The fail flag of an SRAM is bit 16 + 3 x line + k, with k = 0 for ``u_rbuf.u_ram0``, 1 for ``u_rbuf.u_ram1``
+and 2 for ``u_ffifo.u_ram``. The flags are cleared when BIST starts again.
+
+BIST takes about 61,000 ``clk_core`` cycles, 0.52 ms at 117.5 MHz. In the BIST run of run 014's sign-off
+bench, ``BIST_STATUS`` still read busy 504.8 us after the start and read done at 557.7 us, with reads 52.9 us
+apart. The BIST run of the bench also passed on the synthesized and the final netlists of run 014.
+
+BIST first lets the scheduler finish a frame whose first word has been transferred, and waits as long as
+``out_ready`` stays low in that frame, so keep ``out_ready`` high after the start. A first word that still
+waits is withdrawn. BIST then holds the PHY side, the four lines and the scheduler in reset. PHY words are
+dropped and counted in ``PHY_DROPPED``, line status and counter registers read 0xFFFF_FFFF, a second start is
+ignored, and writes to ``RESET_CONTROL`` reach the units only when BIST ends. Every stored DTU and frame is
+lost, and the lines hunt again afterwards. A failing SRAM cannot be produced in simulation, so the fail flags
+have only been seen clear.
+
+Analog view
 -----------
 
-Write 1 to ``BIST_CONTROL`` and poll ``BIST_STATUS`` until it shows done, about 0.52 ms at 117.5 MHz. BIST
-discards all stored traffic, and the lines lock again afterwards. It waits for a frame that is being sent, so
-keep ``out_ready`` high until it has started.
+``wf_ana`` is a black box of 600 x 600 um whose views the project writes. It stands in the upper right corner
+of the notch, flush with the core's east edge and the notch's top. The notch is the lower right 35% of the
+core box's width by 40% of its height, rounded out to the site and row grid, and holds no rows.
 
-Test mode
----------
+Routing blockages on Metal1 to Metal5 cover the notch beside and below ``wf_ana``. They stop 1 um below the
+notch's top, so that the supply rail of the first row above keeps its vias. Over ``wf_ana`` its LEF's
+obstructions apply. They cover Metal1 and Metal4 entirely, Metal2 except the top 1.5 um where the digital pins
+are, Metal3 except the east 3 um where the analog pins are, and Metal5 except 1 um around each supply stripe.
+TopMetal1 and TopMetal2 are not obstructed, and the core grid's straps (6 um wide at a 60 um pitch) cross the
+block there.
 
-With ``test_mode`` high, every flop runs on ``clk_core`` and the resets are held off. With ``scan_en`` also
-high, eight scan chains shift at up to 25 MHz from ``phy_data[7:0]`` to ``out_data[7:0]``. The chains are
-stitched by the flow after placement, so their order and length come with each netlist release.
+.. list-table:: Pins of ``wf_ana``, in the block's own coordinates
+   :header-rows: 1
+
+   * - pins
+     - layer
+     - place
+   * - ``enable``, ``trim[4:0]``, ``atest_sel[1:0]`` (inputs), ``temp_code[9:0]``, ``temp_valid`` (outputs)
+     - Metal2
+     - 0.3 x 1 um on the north edge, toward the core, at a 9.6 um pitch from x = 48 um
+   * - ``vbg``, ``rext``, ``atest`` (analog)
+     - Metal3
+     - 2 x 2.1 um on the east edge, toward the analog pads, at y = 151.2, 302.4 and 453.6 um
+   * - ``VDD``, ``VSS``
+     - Metal5
+     - four stripes each, 10 um high from x = 5 to 595 um, ``VDD`` at y = 60, 180, 300 and 420 um and ``VSS``
+       20 um above each
+
+``wf_ana`` runs on the core's VDD and VSS. Vias join its Metal5 stripes to the TopMetal1 straps that cross
+them. Each analog pin is routed by the chip's router to the ``padres`` pin of its ``sg13g2_IOPadAnalog``,
+which lies behind the pad cell's secondary protection in the kit's netlist of that cell. The core
+synchronises ``temp_valid`` in two flops and takes ``temp_code`` behind it, so ``temp_code`` must hold its
+value while ``temp_valid`` is high. The controls come from ``ANA_CONTROL`` and change in operation only when
+it is written. In scan test its flops are part of the chains, so the controls change with the shift clock.
+
+The tables below give the same block in chip coordinates. The die shrinks in the next run, so take
+coordinates only from these generated tables, which ``make pinout`` writes again from each final database.
+
+.. include:: analog_notch.rst
+
+Fill in the notch
+~~~~~~~~~~~~~~~~~
+
+The chip's fill covers the notch beside and below ``wf_ana``, with Activ and GatPoly cells, squares on
+Metal1 to Metal5, rectangles on TopMetal1 and TopMetal2, and gap fill on Metal2 to Metal5 (``flow/gds.py``).
+It stays off the outline of ``wf_ana`` on every layer. Inside that outline the block's own layout carries fill
+of the same patterns on Activ, GatPoly and Metal1 to Metal5, from 6 um inside the outline and 2 um off the
+Metal5 stripes, so that the chip's density windows over the block hold, and leaves TopMetal1 and TopMetal2
+empty for the straps. The density table above shows the result.
+
+Views and how they are made
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/wf_ana_views.py`` writes every view of ``wf_ana`` from one outline and pin plan. ``make views``
+rewrites the committed LEF and Liberty, and the GDS stage writes the layout into the build folder and stops if
+the committed views differ from what the script writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - LEF
+     - ``views/wf_ana.lef``
+     - outline, pins and obstructions as above
+   * - Liberty
+     - ``views/wf_ana_slow_1p08V_125C.lib``, ``views/wf_ana_typ_1p20V_25C.lib``,
+       ``views/wf_ana_fast_1p32V_m40C.lib``
+     - pins only, 5 fF on each digital input, a 0.3 pF limit on each output and 0.5 pF on each analog pin, with
+       no timing arcs and no power
+   * - model
+     - ``views/wf_ana.sv``
+     - ``temp_valid`` rises with ``temp_code`` 300 (25 °C) 2 us after ``enable`` rises, and both clear when
+       ``enable`` falls
+   * - layout
+     - ``build/flow/gds/wf_ana.gds``, not committed
+     - outline on the boundary layer, pins as metal, pin shapes and labels, and fill
+
+The layout holds pins, outline and fill only, with no devices. Run 014's sign-off LVS therefore took
+``wf_ana`` as a black box ("no transistors drawn"), while its DRC checked inside the block and passed, density
+rules included.
+
+Delivery for the chip's LVS and DRC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the chip's final LVS and DRC the analog group delivers the following.
+
+1. A GDS of cell ``wf_ana`` with the LEF's outline of 600 x 600 um on the boundary layer and every pin at its
+   LEF place and layer, labelled with its name. The GDS stage stops on a layout whose outline differs from the
+   LEF's, and the sign-off LVS fails a LEF pin without a label.
+2. A SPICE netlist of ``wf_ana`` with the LEF's pin names, against which the sign-off LVS compares the block at
+   transistor level. An earlier sign-off run of the block in which DRC and LVS passed on the same GDS file
+   serves instead.
+3. A layout that passes the kit's KLayout DRC deck, density rules included, with its own fill inside the
+   outline, since the chip's fill does not enter it. The Metal5 stripes must stay where the LEF has them, and
+   TopMetal1 and TopMetal2 free for the chip's straps.
+4. Liberty with the real pin capacitances and the block's supply current, and a model with the real
+   temperature code. The chip's power and IR figures leave ``wf_ana`` out until then.
+
+A change of outline or pins is made in ``flow/wf_ana_views.py``, which writes the LEF and Liberty that the
+flow reads. To take the delivered layout, the GDS stage's analog input (``ana`` of ``flow/gds.py``) must point
+at it, and the sign-off configuration must name its GDS and netlist.
 
 Hand-off views
 --------------
 
-The flow writes the synthesized netlist and the placed database under ``build/flow``. The GDS, LEF, Liberty,
-SPEF and final SDC views, and the IR and EM maps, need the clock tree, routing and sign-off stages, which are
-not built yet.
+The flow writes the final views under ``build/flow/final``. They are the GDS with the seal ring and fill
+(``windflower.gds``), the DEF and database, the netlist without and with supply pins (``windflower.v`` and
+``windflower_pg.v``), the parasitics extracted with the platform's rules (``windflower.spef``), and the
+function-mode SDC. The constraints of each mode are in ``constraints/``. The flow writes no LEF or Liberty of
+the chip itself. The LEF and Liberty in ``views/`` are those of ``wf_ana``. None of the build outputs is
+committed.
+
+Open items
+----------
+
+The README lists what is still open, with the figures of run 014.

@@ -157,11 +157,10 @@ $(BUILD)/route/windflower.odb: $(BUILD)/route/inputs.sha
 
 route: $(BUILD)/route/windflower.odb
 
-# Timing ECO on the routed database: hold at the fast corner, then setup at the slow one
-# ECO=0 passes the routed database on unchanged: the ECO's incremental detailed route stops on
-# non-orthogonal wire pieces at SRAM and pad pins (DRT-1010), a new set on each attempt.
-ECO ?= 0
-$(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/windflower.odb flow/eco.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
+# Timing ECO on the routed database: hold at the fast corner, then setup, slew and capacitance at the slow one
+# ECO=0 passes the routed database on unchanged.
+ECO ?= 1
+$(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/windflower.odb flow/eco.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
 		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp,$(ECO))
 
@@ -179,7 +178,7 @@ $(BUILD)/eco/windflower.odb: $(BUILD)/eco/inputs.sha
 eco: $(BUILD)/eco/windflower.odb
 
 # Final database, netlist, SPEF, SDC and reports
-$(BUILD)/final/inputs.sha: FORCE $(BUILD)/eco/windflower.odb flow/final.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
+$(BUILD)/final/inputs.sha: FORCE $(BUILD)/eco/windflower.odb flow/final.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
 		flow/clock_report.tcl flow/report_scene.tcl flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp)
 

@@ -83,4 +83,4 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "signoff: failed:$$failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status
 
-include scripts/em.mk scripts/bist_power.mk
+include scripts/em.mk scripts/bist_power.mk scripts/pinout.mk

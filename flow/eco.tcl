@@ -20,10 +20,9 @@ proc step_done {name} {
 }
 
 # Time the routed layout with extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/eco/${flow_scene}_in.spef
-read_spef $build_dir/eco/${flow_scene}_in.spef
+source flow/spef.tcl
+write_corner_spefs $build_dir/eco/${flow_scene}_in
+read_spef $build_dir/eco/${flow_scene}_in_$flow_corner.spef
 set report_stage eco_in
 source flow/timing_report.tcl
 step_done "extraction"
@@ -47,7 +46,12 @@ puts "eco: largest tie cell fanout $tie_loads"
 set split_ties [expr {$tie_loads > 1}]
 set antenna_nets [check_antennas -report_file $build_dir/reports/eco_in_${flow_scene}_antenna.rpt]
 puts "eco: $antenna_nets nets break the antenna rule"
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && !$split_ties && $antenna_nets == 0} {
+set electrical 0
+if {$flow_corner eq "slow"} {
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: $electrical slew and capacitance misses"
+}
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && !$split_ties && $antenna_nets == 0 && $electrical == 0} {
     puts "eco: nothing to repair"
     write_db $build_dir/$::env(ECO_OUTPUT)
     exit
@@ -117,8 +121,11 @@ if {$split_ties} {
     repair_tie_fanout -separation 2 $stdcell_lib/sg13g2_tiehi/L_HI
     repair_tie_fanout -separation 2 $stdcell_lib/sg13g2_tielo/L_LO
 }
+if {$flow_corner eq "slow" && $electrical > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 if {$flow_corner eq "slow" && $setup_slack < 0.0} {
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
 }
 if {$hold_slack < 0.0} {
     repair_timing -hold -hold_margin 0.03
@@ -197,9 +204,8 @@ global_connect
 step_done "antenna repair"
 
 # Time the result again
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/eco/${flow_scene}.spef
-read_spef $build_dir/eco/${flow_scene}.spef
+write_corner_spefs $build_dir/eco/${flow_scene}
+read_spef $build_dir/eco/${flow_scene}_$flow_corner.spef
 set report_stage eco_out
 source flow/timing_report.tcl
 

@@ -73,27 +73,9 @@ write_verilog $build_dir/final/windflower.v
 write_verilog -include_pwr_gnd $build_dir/final/windflower_pg.v
 write_sdc $build_dir/final/windflower_func.sdc
 
-# Extract parasitics with the platform's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/final/windflower.spef
-
-# Scale the capacitance for each corner
-# The rules are nominal. Sign-off scales every capacitance by 1.12 at slow and 0.88 at fast through the
-# SPEF's capacitance unit, and so does the flow: on run 014's layout at fast, the flow's nominal SPEF read
-# -0.219 ns of hold where the scaled one read sign-off's -0.165 ns.
-set spef_channel [open $build_dir/final/windflower.spef]
-set spef_text [read $spef_channel]
-close $spef_channel
-foreach corner {slow typ fast} scale {1.12 1 0.88} {
-    if {![regsub {\n\*C_UNIT 1 PF\n} $spef_text "\n*C_UNIT $scale PF\n" corner_text]} {
-        error "final: no capacitance unit of 1 PF in the extracted SPEF"
-    }
-    set corner_channel [open $build_dir/final/windflower_$corner.spef w]
-    puts -nonewline $corner_channel $corner_text
-    close $corner_channel
-}
-unset spef_text corner_text
+# Extract parasitics and write them for each corner
+source flow/spef.tcl
+write_corner_spefs $build_dir/final/windflower
 read_spef $build_dir/final/windflower_$flow_corner.spef
 
 # Report timing and the clock trees on the extracted layout

@@ -28,6 +28,14 @@ foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { set_dont_touch [get_nets [$net getName]] }
 }
 
+# Remove the rebuffer chains of the setup session's repair
+# This runs ahead of the global route: in run 015, remove_buffers on a globally routed database stopped
+# OpenROAD with a segmentation fault in the global router's net removal (grt::GlobalRouter::removeNet).
+if {$grt_step eq "finish"} {
+    source flow/rebuffer_chains.tcl
+    remove_rebuffer_chains
+}
+
 # Route globally
 # Metal2 is reduced most because the cell pins crowd it, and Metal3 less, which keeps detailed routing short.
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
@@ -50,8 +58,6 @@ switch $grt_step {
         # builds those by intent.
         repair_design -slew_margin 25 -cap_margin 25
         repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
-        source flow/rebuffer_chains.tcl
-        remove_rebuffer_chains
     }
     hold {
         # Repair hold

@@ -119,40 +119,76 @@ handoff-check-spef:
 	done; \
 	exit $$status
 
+# Each mode's copy read alone from an empty folder must write back as the repository's constraints do
 handoff-check-sdc:
-	@mkdir -p $(HANDOFF_CHECK_DIR)
-	HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_DIR=$(HANDOFF_VIEWS) HANDOFF_WORK=$(HANDOFF_CHECK_DIR)/sdc \
-		HANDOFF_NETLIST=$(HANDOFF_VIEWS)/windflower.v $(HANDOFF_STA) flow/handoff_check_sdc.tcl \
-		> $(HANDOFF_CHECK_DIR)/sdc.log 2>&1 || { grep "^check_sdc:\|^Error" $(HANDOFF_CHECK_DIR)/sdc.log; exit 1; }
-	@grep "^check_sdc:" $(HANDOFF_CHECK_DIR)/sdc.log
-	@grep -q "^check_sdc: pass" $(HANDOFF_CHECK_DIR)/sdc.log
+	@mkdir -p $(HANDOFF_CHECK_DIR)/sdc/empty
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do \
+		for source in repository copy; do \
+			if [ $$source = repository ]; then sdc=constraints/windflower_$$mode.sdc; folder=.; \
+			else sdc=$(HANDOFF_VIEWS)/windflower_$$mode.sdc; folder=$(HANDOFF_CHECK_DIR)/sdc/empty; fi; \
+			HANDOFF_SDC=$$sdc HANDOFF_FOLDER=$$folder HANDOFF_NETLIST=$(HANDOFF_VIEWS)/windflower.v \
+			HANDOFF_OUTPUT=$(HANDOFF_CHECK_DIR)/sdc/$${source}_$$mode.sdc \
+				$(HANDOFF_STA) flow/handoff_check_sdc.tcl > $(HANDOFF_CHECK_DIR)/sdc/$${source}_$$mode.log 2>&1 || status=1; \
+			grep "^check_sdc:\|^Error" $(HANDOFF_CHECK_DIR)/sdc/$${source}_$$mode.log || status=1; \
+		done; \
+		if ! grep -q "^create_clock" $(HANDOFF_CHECK_DIR)/sdc/copy_$$mode.sdc 2>/dev/null; then \
+			echo "check_sdc: FAIL $$mode, no clock written back from the copy"; status=1; \
+		elif cmp -s $(HANDOFF_CHECK_DIR)/sdc/repository_$$mode.sdc $(HANDOFF_CHECK_DIR)/sdc/copy_$$mode.sdc; then \
+			echo "check_sdc: $$mode, the copy reads back as constraints/windflower_$$mode.sdc"; \
+		else \
+			echo "check_sdc: FAIL $$mode, the copy reads back unlike constraints/windflower_$$mode.sdc:"; \
+			diff $(HANDOFF_CHECK_DIR)/sdc/repository_$$mode.sdc $(HANDOFF_CHECK_DIR)/sdc/copy_$$mode.sdc | head -n 6; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
 
-# The read-back on damaged copies, where it must fail: the slow Liberty cut to half its length and the GDS
-# with its top cell renamed. The other views are linked in unchanged.
+# The read-back on damaged copies, where every check must fail: the slow Liberty cut to half its length, the
+# abstract without its spi_miso pin, the GDS with its top cell renamed, a pad cell in the netlist with supply
+# pins renamed to a cell the kit lacks, the first net's parasitics taken out of the slow SPEF and the shift
+# clock's period halved in its SDC.
+# The other views are linked in unchanged, and each failure must name its damaged view.
 HANDOFF_BAD := $(HANDOFF_CHECK_DIR)/bad
 handoff-readback-bad:
 	@test -s $(HANDOFF_DIR)/manifest.csv || { echo "handoff-readback-bad: FAILED, no $(HANDOFF_DIR)/manifest.csv"; exit 1; }
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)/views
 	for file in $(HANDOFF_DIR)/*; do ln -s $(abspath $(HANDOFF_DIR))/$$(basename $$file) $(HANDOFF_BAD)/views/; done
-	rm $(HANDOFF_BAD)/views/windflower_slow_1p08V_125C.lib $(HANDOFF_BAD)/views/windflower.gds
+	cd $(HANDOFF_BAD)/views && rm windflower_slow_1p08V_125C.lib windflower.lef windflower.gds windflower_pg.v \
+		windflower_slow_1p08V_125C.spef windflower_shift.sdc
 	head -c $$(($$(stat -c %s $(HANDOFF_DIR)/windflower_slow_1p08V_125C.lib) / 2)) \
 		$(HANDOFF_DIR)/windflower_slow_1p08V_125C.lib > $(HANDOFF_BAD)/views/windflower_slow_1p08V_125C.lib
+	sed '/^  PIN spi_miso$$/,/^  END spi_miso$$/d' $(HANDOFF_DIR)/windflower.lef > $(HANDOFF_BAD)/views/windflower.lef
 	$${PYTHON_EXE:-$(PYTHON)} -c "import klayout.db as db; layout = db.Layout(); \
 		layout.read('$(HANDOFF_DIR)/windflower.gds'); layout.top_cell().name = 'windflower_renamed'; \
 		layout.write('$(HANDOFF_BAD)/views/windflower.gds')"
+	sed '0,/^ sg13g2_IOPadIn /s// sg13g2_IOPadIn_renamed /' $(HANDOFF_DIR)/windflower_pg.v > $(HANDOFF_BAD)/views/windflower_pg.v
+	awk '/^\*D_NET/ && !cut {cut = 1; skip = 1} skip && /^\*END/ {skip = 0; next} !skip' \
+		$(HANDOFF_DIR)/windflower_slow_1p08V_125C.spef > $(HANDOFF_BAD)/views/windflower_slow_1p08V_125C.spef
+	sed 's/^create_clock -name clk_core -period 40.0 /create_clock -name clk_core -period 20.0 /' \
+		$(HANDOFF_DIR)/windflower_shift.sdc > $(HANDOFF_BAD)/views/windflower_shift.sdc
 	@status=0; \
-	for check in handoff-check-manifest handoff-check-model handoff-check-gds; do \
+	for check in $(HANDOFF_CHECKS); do \
 		echo "handoff-readback-bad: $$check on the damaged copies"; \
 		if $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) $$check HANDOFF_VIEWS=$(HANDOFF_BAD)/views \
 				HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/check > $(HANDOFF_BAD)/$$check.log 2>&1; then \
 			echo "handoff-readback-bad: FAILED, $$check passed the damaged copies"; status=1; \
 		fi; \
-		grep "FAIL\|rror" $(HANDOFF_BAD)/$$check.log | head -n 8; \
+		grep "FAIL\|rror" $(HANDOFF_BAD)/$$check.log | grep -v "^make" | head -n 6; \
 	done; \
-	grep -q "windflower_slow_1p08V_125C.lib differs" $(HANDOFF_BAD)/handoff-check-manifest.log || status=1; \
-	grep -q "windflower.gds differs" $(HANDOFF_BAD)/handoff-check-manifest.log || status=1; \
-	grep -q "check_gds: FAIL top cell windflower_renamed" $(HANDOFF_BAD)/handoff-check-gds.log || status=1; \
-	grep -q "ERROR.*windflower_slow_1p08V_125C.lib" $(HANDOFF_BAD)/check/model_slow_1p08V_125C.log || status=1; \
-	if [ $$status -ne 0 ]; then echo "handoff-readback-bad: FAILED, a check did not fail on its damaged view"; exit 1; fi; \
+	for expected in \
+		"handoff-check-manifest:windflower_slow_1p08V_125C.lib differs" \
+		"handoff-check-manifest:windflower_pg.v differs" \
+		"handoff-check-model:ERROR.*windflower_slow_1p08V_125C.lib.*syntax error" \
+		"handoff-check-model:check_model: FAIL pins only in the abstract: , only in the model: spi_miso" \
+		"handoff-check-gds:check_gds: FAIL top cell windflower_renamed" \
+		"handoff-check-netlist:FAIL yosys failed on .*windflower_pg.v.*sg13g2_IOPadIn_renamed" \
+		"handoff-check-spef:check_spef: FAILED, .*windflower_slow_1p08V_125C.spef" \
+		"handoff-check-sdc:check_sdc: FAIL shift"; do \
+		if ! grep -rq "$${expected#*:}" $(HANDOFF_BAD)/$${expected%%:*}.log $(HANDOFF_BAD)/check; then \
+			echo "handoff-readback-bad: FAILED, $${expected%%:*} did not report: $${expected#*:}"; status=1; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
 	echo "handoff-readback-bad: passed, each check failed on its damaged view"

@@ -10,7 +10,7 @@ link_design windflower
 set ::clock_tree_built 1
 
 # Read the constraints from the given folder and write them back
-# A session holds one set of constraints: with two modes read, write_sdc wrote the last one read for both.
+# Each run holds one set of constraints. With two modes read in one run, write_sdc wrote the last one for both.
 set sdc [file normalize $::env(HANDOFF_SDC)]
 cd $::env(HANDOFF_FOLDER)
 read_sdc $sdc

@@ -23,11 +23,11 @@ read_spef $handoff_dir/windflower_$corner.spef
 puts "model: $corner, parasitics from $handoff_dir/windflower_$corner.spef"
 
 # Write the function constraints for the model
-# The model leaves out the board's driving cell and the forwarded clock clk_out. With the driving cell,
-# every input arc and the clock insertion delays carry the buffer's delay into the pad (0.25 to 0.30 ns at slow
-# on run 014), which the user's own drive then counts a second time. With clk_out on out_clk, the model writes out_clk's arcs from out_clk
-# itself and loses the delay from clk_core. Port delays, loads and derates need no edit, because the model
-# writer sets them aside.
+# The model leaves out the board's driving cell and the forwarded clock clk_out. With the driving cell, every
+# input arc and the clock insertion delays carry the buffer's delay into the pad (0.25 to 0.30 ns at slow on
+# run 014), which the user's own drive then counts a second time. With clk_out on out_clk, the model writes
+# out_clk's arcs from out_clk itself and loses the delay from clk_core. Port delays, loads and derates need no
+# edit, because the model writer sets them aside.
 set input [open $handoff_dir/windflower_func.sdc]
 set output [open $model_sdc w]
 set dropped {driving 0 forwarded 0}

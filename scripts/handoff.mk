@@ -43,7 +43,7 @@ handoff:
 	$(PYTHON) scripts/handoff_sdc.py $(HANDOFF_DIR).partial $(HANDOFF_MODES)
 	$(PYTHON) scripts/handoff_spef.py $(HANDOFF_FINAL)/windflower.spef $(HANDOFF_DIR).partial $(HANDOFF_CORNERS)
 	$(HANDOFF_OPENROAD) -python scripts/handoff_lef.py $(HANDOFF_FINAL)/windflower.odb $(HANDOFF_DIR).partial/windflower.lef
-	@echo "handoff: timing models at $(HANDOFF_CORNERS), one session each, side by side"
+	@echo "handoff: timing models at $(HANDOFF_CORNERS), one OpenROAD run each, side by side"
 	@pids=""; for corner in $(HANDOFF_CORNERS); do \
 		HANDOFF_CORNER=$$corner HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_DIR=$(HANDOFF_DIR).partial \
 		HANDOFF_WORK=$(HANDOFF_DIR).partial/logs HANDOFF_MODEL=$(HANDOFF_DIR).partial/logs/model_raw_$$corner.lib \
@@ -54,7 +54,7 @@ handoff:
 	for corner in $(HANDOFF_CORNERS); do \
 		grep "^model:\|ERROR\|^Error" $(HANDOFF_DIR).partial/logs/model_$$corner.log; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "handoff: FAILED, a timing model session failed"; exit 1; fi
+	if [ $$status -ne 0 ]; then echo "handoff: FAILED, a timing model run failed"; exit 1; fi
 	$(foreach corner,$(HANDOFF_CORNERS),$(PYTHON) scripts/handoff_liberty.py \
 		$(HANDOFF_DIR).partial/logs/model_raw_$(corner).lib $(HANDOFF_DIR).partial/windflower_$(corner).lib \
 		$(HANDOFF_DIR).partial/windflower.lef $(HANDOFF_PAD_LIB_$(corner)) \

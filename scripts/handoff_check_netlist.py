@@ -138,8 +138,9 @@ if plain and supplied:
     supplied_cells = supplied["num_cells_by_type"]
     progress(f"{plain['num_cells']} instances in {netlist}, {supplied['num_cells']} in {pg_netlist}")
     check(plain["num_cells"] > 0, f"no instances in {netlist}")
-    check(plain_cells == supplied_cells, "the netlists hold different instances: "
-          f"{ {name: (plain_cells.get(name), supplied_cells.get(name)) for name in set(plain_cells) | set(supplied_cells) if plain_cells.get(name) != supplied_cells.get(name)} }")
+    differing = {name: (plain_cells.get(name), supplied_cells.get(name)) for name in set(plain_cells) | set(supplied_cells)
+                 if plain_cells.get(name) != supplied_cells.get(name)}
+    check(not differing, f"the netlists hold different instances: {differing}")
     extra = supplied["num_port_bits"] - plain["num_port_bits"] if "num_port_bits" in plain else None
     progress(f"port bits: {plain.get('num_port_bits')} and {supplied.get('num_port_bits')}")
     check(extra == 4, f"the netlist with supply pins has {extra} more port bits, not the 4 supplies")

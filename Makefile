@@ -239,3 +239,4 @@ clean:
 	rm -rf $(BUILD)
 
 include ci.mk
+include scripts/handoff.mk

@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/windflower.toml
 SIGNOFF_OUT := build/signoff
-CI_CORES ?= 6
+CI_CORES ?= 9
 
 .PHONY: ci ci-function ci-flow ci-early reset-x scan-shift clock-check clock-check-bad signoff signoff-run \
 	reset-x-final scan-shift-final
@@ -22,9 +22,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$status
 
-# Lock, design, bench and mutants, as signoff judges them
+# Lock, design, bench, mutants and coverage, as signoff judges them
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function -j $(CI_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function -j $(CI_CORES)
 	@echo "ci: function passed"
 
 # Flow through placement with its checks, then the early sign-off on the placed database
@@ -32,7 +32,7 @@ ci-flow: flow-ci ci-early reset-x scan-shift
 	@echo "ci: flow passed"
 
 ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/place/windflower.odb --out $(SIGNOFF_OUT)/ci-early -j 2
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/place/windflower.odb --out $(SIGNOFF_OUT)/ci-early -j 4
 
 # Four-state reset simulation of the synthesized netlist
 reset-x: build/flow/synth/windflower.v
@@ -76,7 +76,7 @@ signoff-run: build/flow/final/windflower.gds
 OWN_CHECKS := clock-check em-check bist-power bist-power-bad scan-shift-final reset-x-final
 signoff:
 	@status=0; failed=""; \
-	for step in gds signoff-run $(OWN_CHECKS); do \
+	for step in gds handoff handoff-check signoff-run $(OWN_CHECKS); do \
 		echo "signoff: $$step"; \
 		if ! $(MAKE) --no-print-directory $$step; then status=1; failed="$$failed $$step"; fi; \
 	done; \

@@ -160,7 +160,7 @@ route: $(BUILD)/route/windflower.odb
 # Timing ECO on the routed database: hold at the fast corner, then setup, slew and capacitance at the slow one
 # ECO=0 passes the routed database on unchanged.
 ECO ?= 1
-$(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/windflower.odb flow/eco.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
+$(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/windflower.odb flow/eco.tcl flow/extract.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
 		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp,$(ECO))
 
@@ -170,9 +170,13 @@ $(BUILD)/eco/windflower.odb: $(BUILD)/eco/inputs.sha
 		echo "eco: left out (ECO=0), the routed database goes to the final stage unchanged"; \
 		cp $(BUILD)/route/windflower.odb $@; exit 0; \
 	fi; \
-	FLOW_MODE=func FLOW_CORNER=fast ECO_INPUT=route/windflower.odb ECO_OUTPUT=eco/func_fast.odb \
+	EXTRACT_INPUT=route/windflower.odb EXTRACT_OUTPUT=eco/route \
+		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_route.log && \
+	FLOW_MODE=func FLOW_CORNER=fast ECO_INPUT=route/windflower.odb ECO_SPEF=eco/route ECO_OUTPUT=eco/func_fast.odb \
 		$(call TIME,eco_func_fast) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_func_fast.log && \
-	FLOW_MODE=func FLOW_CORNER=slow ECO_INPUT=eco/func_fast.odb ECO_OUTPUT=eco/windflower.odb \
+	EXTRACT_INPUT=eco/func_fast.odb EXTRACT_OUTPUT=eco/func_fast \
+		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_fast.log && \
+	FLOW_MODE=func FLOW_CORNER=slow ECO_INPUT=eco/func_fast.odb ECO_SPEF=eco/func_fast ECO_OUTPUT=eco/windflower.odb \
 		$(call TIME,eco_func_slow) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_func_slow.log
 
 eco: $(BUILD)/eco/windflower.odb

@@ -19,10 +19,8 @@ proc step_done {name} {
     set ::step_start [clock seconds]
 }
 
-# Time the routed layout with extracted parasitics
-source flow/spef.tcl
-write_corner_spefs $build_dir/eco/${flow_scene}_in
-read_spef $build_dir/eco/${flow_scene}_in_$flow_corner.spef
+# Time the routed layout with parasitics extracted in a session of their own (flow/extract.tcl)
+read_spef $build_dir/$::env(ECO_SPEF)_$flow_corner.spef
 set report_stage eco_in
 source flow/timing_report.tcl
 step_done "extraction"
@@ -82,14 +80,14 @@ foreach net [$block getNets] {
 }
 
 # Detailed routing of the touched nets
-# The router stops with DRT-1010 on non-orthogonal wire pieces that the first route left at some SRAM and
-# pad pins (55 nets in the first ECO). Each such net loses its wiring and the route runs again.
+# Should the router still stop with DRT-1010 on a non-orthogonal wire piece, which an extraction in this
+# session would leave at patched pins, that net loses its wiring and the route runs again.
 proc route_touched {} {
     global build_dir block
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         set log $build_dir/logs/eco_route_attempt.log
-        if {![catch {tee -file $log {detailed_route -droute_end_iter 64 \
-                -output_drc $build_dir/reports/eco_violations.rpt -verbose 1}} message]} {
+        set command [list detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_violations.rpt -verbose 1]
+        if {![catch {tee -file $log $command} message]} {
             return
         }
         set channel [open $log]
@@ -203,10 +201,10 @@ if {$violations != 0} { puts "eco: $violations nets still break the antenna rule
 global_connect
 step_done "antenna repair"
 
-# Time the result again
-write_corner_spefs $build_dir/eco/${flow_scene}
-read_spef $build_dir/eco/${flow_scene}_$flow_corner.spef
+# Write the database, then time the result again
+write_db $build_dir/$::env(ECO_OUTPUT)
+source flow/spef.tcl
+write_corner_spefs $build_dir/eco/${flow_scene}_out
+read_spef $build_dir/eco/${flow_scene}_out_$flow_corner.spef
 set report_stage eco_out
 source flow/timing_report.tcl
-
-write_db $build_dir/$::env(ECO_OUTPUT)

@@ -186,7 +186,11 @@ route_touched
 step_done "reroute"
 
 # Repair antennas on the routed nets
-# The filler cells come out first, so that the diodes find room, and go back before each route.
+# The filler cells come out first, so that the diodes find room, and go back before each route. The trunks
+# lose their dont-touch mark first, since diodes may go on them too (ODB-0373 on core_clk_core otherwise).
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [$net getNonDefaultRule] ne "NULL"} { $net setDoNotTouch 0 }
+}
 for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $build_dir/reports/eco_${flow_scene}_antenna_$round.rpt]
     puts "eco: antenna round $round, $violations violating nets"

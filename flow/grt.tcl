@@ -64,8 +64,44 @@ switch $grt_step {
         # Placement estimates had shown u_line0.u_rbuf.u_ram0's clock pin early, and it came out the SRAM
         # branch's latest once routed (run 014: -0.165 ns at fast on its inputs). Hold is repaired again here
         # at fast and typical on global-route parasitics, with a margin for the rest of the gap to extraction.
+        # repair_timing -hold routed again after every buffer it put in, and spent 27 minutes on 50 endpoints
+        # in run 016's first attempt, so each round here puts a buffer in front of every endpoint still short
+        # and the changed nets are routed once a round.
         set hold_margin [expr {$flow_corner eq "fast" ? 0.08 : 0.05}]
-        repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+        set hold_buffers 0
+        for {set round 1} {$round <= 4} {incr round} {
+            set endpoints {}
+            foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                if {[[$path_end pin] is_top_level_port]} continue
+                set iterm [sta::sta_to_db_pin [$path_end pin]]
+                if {$iterm eq "NULL" || $iterm eq ""} continue
+                lappend endpoints [list $iterm [sta::time_sta_ui [$path_end slack]]]
+            }
+            puts [format "grt: hold round %d, %d endpoints under %.2f ns" $round [llength $endpoints] $hold_margin]
+            if {[llength $endpoints] == 0} break
+            global_route -start_incremental
+            foreach endpoint $endpoints {
+                lassign $endpoint iterm slack
+                set master [expr {$hold_margin - $slack > 0.1 ? "sg13g2_dlygate4sd2_1" : "sg13g2_buf_1"}]
+                set name grt_hold_${flow_corner}_[incr hold_buffers]
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+                set buffered_net [odb::dbNet_create $block ${name}_net]
+                set net [$iterm getNet]
+                $iterm disconnect
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $buffered_net
+                $iterm connect $buffered_net
+                set box [$iterm getBBox]
+                $buffer setLocation [$box xMin] [$box yMin]
+                $buffer setPlacementStatus PLACED
+            }
+            global_connect
+            detailed_placement
+            global_route -end_incremental
+            estimate_parasitics -global_routing
+        }
+        puts "grt: $hold_buffers hold buffers at $flow_corner"
 
         # Upsize the clock buffers whose sinks see over 130 ps at typical
         # Sign-off holds every clock pin to 150 ps at typical, and one pin read 152.85 ps in run 014 (a

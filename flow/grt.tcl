@@ -112,10 +112,12 @@ switch $grt_step {
             for {set pass 1} {$pass <= 3} {incr pass} {
                 set drivers [dict create]
                 set worst 0.0
+                set slow_pins {}
                 foreach pin [all_registers -clock_pins] {
-                    set slew [sta::time_sta_ui [get_property $pin slew_max]]
+                    set slew [get_property $pin slew_max]
                     set worst [expr {max($worst, $slew)}]
                     if {$slew <= 0.130} continue
+                    lappend slow_pins [list [get_full_name $pin] $slew]
                     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
                         dict set drivers [get_full_name [get_cells -of_objects $driver]] $slew
                     }
@@ -129,6 +131,9 @@ switch $grt_step {
                     }
                     replace_cell [get_cells $name] [dict get $next_size $master]
                     incr upsized
+                }
+                foreach entry [lrange [lsort -real -decreasing -index 1 $slow_pins] 0 9] {
+                    puts [format "grt: clock pin %s slew %.3f ns" {*}$entry]
                 }
                 puts [format "grt: clock slew pass %d, worst clock pin %.3f ns at typical, %d buffers upsized" $pass $worst $upsized]
                 if {$upsized == 0} break

@@ -51,6 +51,7 @@
   "bench": {
     "top": "windflower_tb",
     "files": [
+      "tb/wf_sram_fault.sv",
       "tb/wf_ref_model.sv",
       "tb/windflower_tb.sv"
     ],
@@ -67,6 +68,7 @@
       "+test=backpressure",
       "+test=spi_regs",
       "+test=bist",
+      "+test=bist_stuck",
       "+test=resets",
       "+test=slots"
     ]

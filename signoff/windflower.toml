@@ -6,8 +6,10 @@ synth = "build/flow/synth/windflower.v"
 odb = "build/flow/final/windflower.odb"
 gds = "build/flow/final/windflower.gds"
 
+# The kit's behavioural core behind a model that can stick one data output bit, for the BIST fault run
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_1p_512x64_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -51,13 +53,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Other reorder sizes: 64 slots, and 29, where a slot's 35 words straddle both SRAMs
 [[extra_bench]]
 top = "windflower_tb"
-files = ["tb/wf_ref_model.sv", "tb/windflower_tb.sv"]
+files = ["tb/wf_sram_fault.sv", "tb/wf_ref_model.sv", "tb/windflower_tb.sv"]
 defines = ["WF_NSLOTS=64"]
 plusargs = ["+test=slots"]
 
 [[extra_bench]]
 top = "windflower_tb"
-files = ["tb/wf_ref_model.sv", "tb/windflower_tb.sv"]
+files = ["tb/wf_sram_fault.sv", "tb/wf_ref_model.sv", "tb/windflower_tb.sv"]
 defines = ["WF_NSLOTS=29"]
 plusargs = ["+test=slots"]
 

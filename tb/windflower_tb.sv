@@ -963,6 +963,30 @@ module windflower_tb;
     $display("%0.1f ns: output window ends, %0d words in %0d out_clk cycles", $realtime, rate_words, rate_edges);
   endtask
 
+  // Wait for BIST to end. The 12 SRAMs take about 61,000 clk_core cycles, so BIST must still be busy 0.45 ms
+  // after its start, and BIST_STATUS is read back to back from then on.
+  task automatic wait_bist_end(input realtime started, output logic [31:0] value);
+    wait_ns(450_000.0 - ($realtime - started));
+    spi_read(REG_BIST_STATUS, value);
+    if (value[1:0] !== 2'b01)
+      fail($sformatf("BIST_STATUS 0x%08x 0.45 ms after the start, expected busy", value));
+    for (int attempt = 0; attempt < 100 && value[1] !== 1'b1; attempt++)
+      spi_read(REG_BIST_STATUS, value);
+    $display("%0.1f ns: BIST_STATUS 0x%08x", $realtime, value);
+    if (value[1] !== 1'b1)
+      fail("BIST did not end within 0.75 ms");
+  endtask
+
+  // Stick one data output bit of the SRAMs whose instance path holds a name, or release them with no name
+  task automatic stick_sram_bit(input string name, input int data_bit, input bit level);
+    wf_sram_fault::target = name;
+    wf_sram_fault::data_bit = data_bit;
+    wf_sram_fault::level = level;
+    wf_sram_fault::taken = 0;
+    wf_sram_fault::version++;
+    #1;
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1700,6 +1724,7 @@ module windflower_tb;
   task automatic run_bist();
     logic [31:0] value;
     logic [31:0] dropped;
+    realtime started;
     bench_start(0);
     for (int l = 0; l < 4; l++)
       setup_planned_line(l);
@@ -1725,6 +1750,7 @@ module windflower_tb;
       blind_line(l);
     spi_read(REG_PHY_DROPPED, dropped);
     $display("%0.1f ns: BIST starts with out_ready low", $realtime);
+    started = $realtime;
     spi_write_reset(REG_BIST_CONTROL, 32'h1);
     spi_read(REG_BIST_STATUS, value);
     if (value[1:0] != 2'b01)
@@ -1743,12 +1769,7 @@ module windflower_tb;
       raw_words.push_back({2'(i % 4), 1'b0, 1'b0, 16'(i)});
     wait_ns(3000.0);
     expect_read(REG_PHY_DROPPED, dropped + 32'd100, "PHY_DROPPED after 100 words during BIST");
-    value = 0;
-    while (!value[1]) begin
-      wait_ns(50_000.0);
-      spi_read(REG_BIST_STATUS, value);
-      $display("%0.1f ns: BIST_STATUS 0x%08x", $realtime, value);
-    end
+    wait_bist_end(started, value);
     if (value !== 32'h0000_0006)
       fail($sformatf("BIST_STATUS 0x%08x at the end, expected done and pass", value));
     spi_read(REG_CHIP_STATUS, value);
@@ -1926,6 +1947,44 @@ module windflower_tb;
     final_checks();
   endtask
 
+  // Stick one data output bit of one reorder buffer SRAM, and check that BIST fails that SRAM alone and that
+  // the next start clears the result
+  task automatic run_bist_stuck();
+    logic [31:0] value;
+    logic [31:0] expected;
+    realtime started;
+    int line;
+    int ram;
+    int data_bit;
+    bench_start(0);
+    line = 2;
+    ram = 1;
+    data_bit = 37;
+    stick_sram_bit($sformatf("u_line%0d.u_rbuf.u_ram%0d.u_macro", line, ram), data_bit, 1'b1);
+    if (wf_sram_fault::taken != 1)
+      fail($sformatf("%0d SRAM models took the stuck bit, expected exactly 1", wf_sram_fault::taken));
+
+    // run BIST with the stuck bit
+    $display("%0.1f ns: BIST starts with data bit %0d of line %0d u_rbuf.u_ram%0d stuck at 1", $realtime, data_bit,
+             line, ram);
+    started = $realtime;
+    spi_write(REG_BIST_CONTROL, 32'h1);
+    wait_bist_end(started, value);
+    expected = 32'h0000_0002 | (32'h1 << (16 + 3 * line + ram));
+    if (value !== expected)
+      fail($sformatf("BIST_STATUS 0x%08x at the end, expected 0x%08x (done, failed, fail flag %0d alone)", value,
+                     expected, 3 * line + ram));
+    spi_read(REG_CHIP_STATUS, value);
+    if (value[8] !== 1'b0)
+      fail($sformatf("CHIP_STATUS 0x%08x shows BIST busy after the end", value));
+
+    // restart BIST with the SRAM repaired
+    $display("%0.1f ns: BIST restarts with the SRAM repaired", $realtime);
+    stick_sram_bit("", 0, 1'b0);
+    spi_write(REG_BIST_CONTROL, 32'h1);
+    expect_read(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS right after a restart");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
@@ -1943,6 +2002,7 @@ module windflower_tb;
       "backpressure": run_backpressure();
       "spi_regs": run_spi_regs();
       "bist": run_bist();
+      "bist_stuck": run_bist_stuck();
       "resets": run_resets();
       "slots": run_slots();
       default: fail($sformatf("unknown test %s", test_name));

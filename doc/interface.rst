@@ -265,7 +265,7 @@ and are cleared by the reset of their unit (listed per register). Fields not lis
      - ``ID``
      - RO
      - 0x5746_4454
-     - 
+     - 0x5746_4454
    * - 0x01
      - ``RESET_CONTROL``
      - RW
@@ -313,7 +313,7 @@ and are cleared by the reset of their unit (listed per register). Fields not lis
      - ``PARAMS``
      - RO
      - [6:0] NSLOTS, [15:8] words per slot W = floor(1024 / NSLOTS)
-     - 
+     - 0x0000_4010 (NSLOTS 16, W 64)
 
 Line n (0 to 3) has its registers at base 0x10 x (n + 1).
 
@@ -344,7 +344,7 @@ Line n (0 to 3) has its registers at base 0x10 x (n + 1).
      - ``STATUS``
      - RO
      - [0] locked, [1] PTM-TC in sync, [2] a complete frame waits, [14:8] slots occupied, [31:16] ``next_sid``
-     - 
+     - 0
    * - 0x4
      - ``LAST_TS``
      - RO
@@ -403,7 +403,8 @@ Line n (0 to 3) has its registers at base 0x10 x (n + 1).
      - 0
 
 Line registers 0x3 to 0xF are cleared by the line's reset and by ``rst_n``, and read 0xFFFF_FFFF while the line
-is in reset. ``CONFIG``, ``MAX_DELAY`` and ``MAX_FRAME`` are cleared by ``rst_n`` only. A write to
+is in reset. Offset 0x5 is unused. It reads 0, except while the line is in reset, when it reads 0xFFFF_FFFF like
+the offsets around it. ``CONFIG``, ``MAX_DELAY`` and ``MAX_FRAME`` are cleared by ``rst_n`` only. A write to
 ``CONFIG`` sends the line's delineator back to hunt, even if the value is unchanged.
 
 Requests that meet

@@ -77,6 +77,62 @@ module windflower_tb;
   localparam int LAST_TS = 4;
   localparam logic [31:0] CHIP_ID = 32'h5746_4454;
 
+  // Register map as the interface document's register map gives it. A line register's address is its offset
+  // from the line's base, and fields holds the bits that the document lists.
+  typedef struct {
+    logic [7:0] address;
+    string name;
+    string access;
+    logic [31:0] fields;
+    logic [31:0] reset;
+  } register_entry;
+
+  register_entry chip_registers[$];
+  register_entry line_registers[$];
+
+  function automatic register_entry document_entry(logic [7:0] address, string name, string access,
+                                                   logic [31:0] fields, logic [31:0] reset);
+    register_entry entry;
+    entry.address = address;
+    entry.name = name;
+    entry.access = access;
+    entry.fields = fields;
+    entry.reset = reset;
+    return entry;
+  endfunction
+
+  // PARAMS follows the size that the design reports, by the document's formula.
+  function automatic void document_registers(int slots);
+    chip_registers.delete();
+    line_registers.delete();
+    chip_registers.push_back(document_entry(8'h00, "ID", "RO", '1, CHIP_ID));
+    chip_registers.push_back(document_entry(8'h01, "RESET_CONTROL", "RW", 32'h0000_003F, 32'h0));
+    chip_registers.push_back(document_entry(8'h02, "CHIP_STATUS", "RO", 32'h0000_01FF, 32'h0));
+    chip_registers.push_back(document_entry(8'h03, "PHY_DROPPED", "RO", '1, 32'h0));
+    chip_registers.push_back(document_entry(8'h04, "LINE_DROPPED", "RO", '1, 32'h0));
+    chip_registers.push_back(document_entry(8'h05, "BIST_CONTROL", "WO", 32'h0000_0001, 32'h0));
+    chip_registers.push_back(document_entry(8'h06, "BIST_STATUS", "RO", 32'h0FFF_0007, 32'h0));
+    chip_registers.push_back(document_entry(8'h07, "ANA_CONTROL", "RW", 32'h0000_00FF, 32'h0000_0020));
+    chip_registers.push_back(document_entry(8'h08, "ANA_STATUS", "RO", 32'h0001_03FF, 32'h0));
+    chip_registers.push_back(document_entry(8'h09, "PARAMS", "RO", 32'h0000_FF7F,
+                                            {16'h0, 8'(1024 / slots), 1'b0, 7'(slots)}));
+    line_registers.push_back(document_entry(8'h0, "CONFIG", "RW", 32'h0001_1FFF, 32'h0000_0440));
+    line_registers.push_back(document_entry(8'h1, "MAX_DELAY", "RW", 32'h0000_FFFF, 32'h0000_0400));
+    line_registers.push_back(document_entry(8'h2, "MAX_FRAME", "RW", 32'h0000_0FFF, 32'd1526));
+    line_registers.push_back(document_entry(8'h3, "STATUS", "RO", 32'hFFFF_7F07, 32'h0));
+    line_registers.push_back(document_entry(8'h4, "LAST_TS", "RO", 32'h0000_FFFF, 32'h0));
+    line_registers.push_back(document_entry(8'h6, "DTU_GOOD", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'h7, "DTU_UNCORR", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'h8, "DTU_DUPLICATE", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'h9, "DTU_REJECTED", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'hA, "DTU_HUNT", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'hB, "SID_SKIPPED", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'hC, "DTU_DISCARDED", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'hD, "FRAME_GOOD", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'hE, "FRAME_CRC_ERROR", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'hF, "FRAME_ABORTED", "RO", '1, 32'h0));
+  endfunction
+
   // run state
   real core_period = 8.51;
   bit core_hold = 1'b0;
@@ -963,6 +1019,57 @@ module windflower_tb;
     $display("%0.1f ns: output window ends, %0d words in %0d out_clk cycles", $realtime, rate_words, rate_edges);
   endtask
 
+  // Compare every register with the document's reset value
+  task automatic check_reset_values();
+    foreach (chip_registers[i])
+      expect_read(chip_registers[i].address, chip_registers[i].reset, $sformatf("%s after reset",
+                  chip_registers[i].name));
+    for (int l = 0; l < 4; l++) begin
+      foreach (line_registers[i])
+        expect_read(line_reg(l, line_registers[i].address), line_registers[i].reset,
+                    $sformatf("line %0d %s after reset", l, line_registers[i].name));
+      expect_read(line_reg(l, 5), 32'h0, $sformatf("line %0d unused offset 5", l));
+    end
+  endtask
+
+  // Write ones and then zeros to a writable register, and read back its fields each time
+  task automatic check_writable(input logic [7:0] address, input register_entry entry, input string what);
+    if (address == REG_RESET_CONTROL) begin
+      spi_write_reset(address, 32'hFFFF_FFFF);
+      expect_read(address, entry.fields, $sformatf("%s written with ones", what));
+      spi_write_reset(address, 32'h0);
+    end else begin
+      spi_write(address, 32'hFFFF_FFFF);
+      expect_read(address, entry.fields, $sformatf("%s written with ones", what));
+      spi_write(address, 32'h0);
+    end
+    expect_read(address, 32'h0, $sformatf("%s written with zeros", what));
+  endtask
+
+  // Write ones to every read-only register and check that it keeps its value. Chip registers are read
+  // before the write. A line's registers still hold their reset values, and each offset is tried on one line.
+  task automatic check_read_only();
+    logic [31:0] kept[int];
+    foreach (chip_registers[i])
+      if (chip_registers[i].access == "RO")
+        spi_read(chip_registers[i].address, kept[i]);
+      else
+        kept[i] = 32'h0;
+    foreach (chip_registers[i])
+      if (chip_registers[i].access != "RW")
+        spi_write(chip_registers[i].address, chip_registers[i].access == "WO" ? 32'h0 : 32'hFFFF_FFFF);
+    foreach (chip_registers[i])
+      if (chip_registers[i].access != "RW")
+        expect_read(chip_registers[i].address, kept[i], $sformatf("%s after a write", chip_registers[i].name));
+    foreach (line_registers[i])
+      if (line_registers[i].access == "RO")
+        spi_write(line_reg(i % 4, line_registers[i].address), 32'hFFFF_FFFF);
+    foreach (line_registers[i])
+      if (line_registers[i].access == "RO")
+        expect_read(line_reg(i % 4, line_registers[i].address), line_registers[i].reset,
+                    $sformatf("line %0d %s after a write", i % 4, line_registers[i].name));
+  endtask
+
   // Wait for BIST to end. The 12 SRAMs take about 61,000 clk_core cycles, so BIST must still be busy 0.45 ms
   // after its start, and BIST_STATUS is read back to back from then on.
   task automatic wait_bist_end(input realtime started, output logic [31:0] value);
@@ -1544,29 +1651,10 @@ module windflower_tb;
     bench_start(1);
 
     // read every reset value
-    $display("%0.1f ns: reset values", $realtime);
-    expect_read(REG_ID, CHIP_ID, "ID");
-    expect_read(REG_RESET_CONTROL, 32'h0, "RESET_CONTROL");
-    expect_read(REG_CHIP_STATUS, 32'h0, "CHIP_STATUS");
-    expect_read(REG_PHY_DROPPED, 32'h0, "PHY_DROPPED");
-    expect_read(REG_LINE_DROPPED, 32'h0, "LINE_DROPPED");
-    expect_read(REG_BIST_CONTROL, 32'h0, "BIST_CONTROL");
-    expect_read(REG_BIST_STATUS, 32'h0, "BIST_STATUS");
-    expect_read(REG_ANA_CONTROL, 32'h20, "ANA_CONTROL");
-    expect_read(REG_ANA_STATUS, 32'h0, "ANA_STATUS");
-    expect_read(REG_PARAMS, {16'h0, 8'(slot_words), 8'(nslots)}, "PARAMS");
-    for (int l = 0; l < 4; l++) begin
-      expect_read(line_reg(l, CONFIG), 32'h0000_0440, "CONFIG");
-      expect_read(line_reg(l, MAX_DELAY), 32'h0000_0400, "MAX_DELAY");
-      expect_read(line_reg(l, MAX_FRAME), 32'd1526, "MAX_FRAME");
-      spi_read(line_reg(l, STATUS), value);
-      if (value[14:0] !== 15'h0)
-        fail($sformatf("line %0d STATUS reads 0x%08x after reset", l, value));
-      expect_read(line_reg(l, LAST_TS), 32'h0, "LAST_TS");
-      expect_read(line_reg(l, 5), 32'h0, "unmapped line offset 5");
-      for (int offset = 6; offset < 16; offset++)
-        expect_read(line_reg(l, offset), 32'h0, counter_names[offset]);
-    end
+    document_registers(nslots);
+    $display("%0.1f ns: reset values of %0d chip registers and %0d registers of each line", $realtime,
+             chip_registers.size(), line_registers.size());
+    check_reset_values();
 
     // send words to the disabled lines
     $display("%0.1f ns: words for disabled lines", $realtime);
@@ -1585,15 +1673,19 @@ module windflower_tb;
 
     // write and read every field
     $display("%0.1f ns: register fields", $realtime);
+    foreach (chip_registers[i])
+      if (chip_registers[i].access == "RW")
+        check_writable(chip_registers[i].address, chip_registers[i], chip_registers[i].name);
+    for (int l = 0; l < 4; l++)
+      foreach (line_registers[i])
+        if (line_registers[i].access == "RW")
+          check_writable(line_reg(l, line_registers[i].address), line_registers[i],
+                         $sformatf("line %0d %s", l, line_registers[i].name));
+
+    // give each line values of its own
     for (int l = 0; l < 4; l++) begin
-      spi_write(line_reg(l, CONFIG), 32'hFFFE_FFFF);
-      expect_read(line_reg(l, CONFIG), 32'h0000_1FFF, "CONFIG fields");
       spi_write(line_reg(l, CONFIG), 32'h0000_0440 | 32'(l));
-      spi_write(line_reg(l, MAX_DELAY), 32'hFFFF_FFFF);
-      expect_read(line_reg(l, MAX_DELAY), 32'h0000_FFFF, "MAX_DELAY fields");
       spi_write(line_reg(l, MAX_DELAY), 32'h0000_1234 + 32'(l));
-      spi_write(line_reg(l, MAX_FRAME), 32'hFFFF_FFFF);
-      expect_read(line_reg(l, MAX_FRAME), 32'h0000_0FFF, "MAX_FRAME fields");
       spi_write(line_reg(l, MAX_FRAME), 32'd700 + 32'(l));
     end
     for (int l = 0; l < 4; l++) begin
@@ -1601,32 +1693,14 @@ module windflower_tb;
       expect_read(line_reg(l, MAX_DELAY), 32'h0000_1234 + 32'(l), "MAX_DELAY per line");
       expect_read(line_reg(l, MAX_FRAME), 32'd700 + 32'(l), "MAX_FRAME per line");
     end
-    spi_write(REG_ANA_CONTROL, 32'hFFFF_FFFF);
-    expect_read(REG_ANA_CONTROL, 32'h0000_00FF, "ANA_CONTROL fields");
     spi_write(REG_ANA_CONTROL, 32'h0000_0021);
     expect_read(REG_ANA_CONTROL, 32'h0000_0021, "ANA_CONTROL");
 
     // write read-only and unmapped registers
     $display("%0.1f ns: read-only and unmapped registers", $realtime);
-    spi_write(REG_ID, 32'h0);
-    spi_write(REG_CHIP_STATUS, 32'hFFFF_FFFF);
-    spi_write(REG_PHY_DROPPED, 32'h1234_5678);
-    spi_write(REG_LINE_DROPPED, 32'h1234_5678);
-    spi_write(REG_BIST_STATUS, 32'hFFFF_FFFF);
-    spi_write(REG_PARAMS, 32'h0);
-    spi_write(REG_ANA_STATUS, 32'hFFFF_FFFF);
-    spi_write(line_reg(2, STATUS), 32'hFFFF_FFFF);
-    spi_write(line_reg(2, LAST_TS), 32'hFFFF_FFFF);
-    spi_write(line_reg(2, 6), 32'h0000_0055);
-    spi_write(line_reg(2, 15), 32'h0000_0055);
-    expect_read(REG_ID, CHIP_ID, "ID after a write");
+    check_read_only();
     expect_read(REG_LINE_DROPPED, 32'd75, "LINE_DROPPED after a write");
     expect_read(REG_PHY_DROPPED, 32'd19, "PHY_DROPPED after a write");
-    expect_read(REG_PARAMS, {16'h0, 8'(slot_words), 8'(nslots)}, "PARAMS after a write");
-    expect_read(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a write");
-    expect_read(line_reg(2, 6), 32'h0, "DTU_GOOD after a write");
-    expect_read(line_reg(2, 15), 32'h0, "FRAME_ABORTED after a write");
-    expect_read(line_reg(2, LAST_TS), 32'h0, "LAST_TS after a write");
     unmapped = '{8'h0A, 8'h0F, 8'h15, 8'h45, 8'h50, 8'hFF};
     foreach (unmapped[i]) begin
       spi_write(unmapped[i], 32'hFFFF_FFFF);
@@ -1680,6 +1754,7 @@ module windflower_tb;
       expect_read(line_reg(l, STATUS), 32'hFFFF_FFFF, "STATUS in reset");
       expect_read(line_reg(l, 6), 32'hFFFF_FFFF, "DTU_GOOD in reset");
       expect_read(line_reg(l, 15), 32'hFFFF_FFFF, "FRAME_ABORTED in reset");
+      expect_read(line_reg(l, 5), 32'hFFFF_FFFF, "unused offset 5 in reset");
       expect_read(line_reg(l, CONFIG), 32'h0000_0440 | 32'(l), "CONFIG kept in reset");
     end
     spi_write(REG_RESET_CONTROL, 32'h0000_0020);

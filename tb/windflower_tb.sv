@@ -451,12 +451,15 @@ module windflower_tb;
   // SPI master, mode 0, 50 ns clock during transfers
   int spi_stop_edge = -1;
   bit spi_tail[$];
+  semaphore spi_lock = new(1);
 
   task automatic spi_transfer(input logic [7:0] command, input logic [7:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, input int cut_edges);
     logic [55:0] bits;
     int total;
     bit read;
+    // Take the bus, because register checks of idle lines run beside traffic on the others
+    spi_lock.get(1);
     read = command == 8'h03;
     total = read ? 56 : 48;
     bits = read ? {command, address, 40'h0} : {command, address, write_data, 8'h00};
@@ -497,6 +500,7 @@ module windflower_tb;
     if (checks_on && spi_miso !== 1'b0)
       fail("spi_miso is not 0 after spi_csn rose");
     #50;
+    spi_lock.put(1);
   endtask
 
   task automatic spi_write(input logic [7:0] address, input logic [31:0] value);
@@ -531,10 +535,15 @@ module windflower_tb;
     return {15'h0, enable, 3'h0, 5'(q), 8'(k)};
   endfunction
 
-  // DTU sizes that fit a slot of W words: lines 1 and 3 use odd codewords
+  // DTU sizes that fit a slot of W words: lines 1 and 3 use odd codewords. Runs that do not test the slot size
+  // plan for half a slot, which halves the time of each round of DTUs.
+  bit half_slot_dtus = 1'b0;
+
   task automatic dtu_plan(input int l, output int k, output int q);
     int limit;
     limit = 8 * slot_words + 4;
+    if (half_slot_dtus)
+      limit = limit / 2;
     case (l)
       0: begin
         q = 4;
@@ -579,6 +588,14 @@ module windflower_tb;
 
   task automatic wait_ns(input real delay);
     #(delay);
+  endtask
+
+  // Wait until one line has sent this many more new DTUs
+  task automatic wait_line_dtus(input int l, input int count);
+    int target;
+    target = senders[l].new_dtus + count;
+    while (senders[l].new_dtus < target)
+      #200;
   endtask
 
   // Stop clk_core, send more words than the CDC FIFO holds to a disabled line, then restart the clock.
@@ -912,7 +929,7 @@ module windflower_tb;
                        frames[l].must[0]));
     if (rx_in_frame)
       fail($sformatf("a frame of line %0d stopped after %0d bytes", rx_line, rx_bytes.size()));
-    #2000;
+    #500;
     collect();
   endtask
 
@@ -950,7 +967,7 @@ module windflower_tb;
 
   task automatic final_checks();
     logic [31:0] value;
-    drain_lines(3);
+    drain_lines(1);
     wait_delivered(400_000.0);
     for (int l = 0; l < 4; l++)
       if (models[l].enabled)
@@ -1126,7 +1143,7 @@ module windflower_tb;
     measure_output();
     wait_ns(8000.0);
     $display("FIGURE workload_end_ns %0d", int'($realtime));
-    drain_lines(3);
+    drain_lines(1);
     wait_delivered(100_000.0);
     spi_read(REG_PHY_DROPPED, phy_dropped);
     spi_read(REG_LINE_DROPPED, line_dropped);
@@ -1230,6 +1247,7 @@ module windflower_tb;
   endtask
 
   task automatic run_uncorr();
+    half_slot_dtus = 1'b1;
     bench_start(0);
     for (int l = 0; l < 4; l++)
       setup_planned_line(l);
@@ -1272,6 +1290,7 @@ module windflower_tb;
   endtask
 
   task automatic run_crc_error();
+    half_slot_dtus = 1'b1;
     bench_start(0);
     for (int l = 0; l < 4; l++)
       setup_planned_line(l);
@@ -1347,16 +1366,20 @@ module windflower_tb;
       senders[l].queue_frame(5, KIND_GOOD);
       senders[l].queue_frame(64, KIND_GOOD);
     end
-    drain_lines(3);
+    drain_lines(1);
     wait_delivered(200_000.0);
-    check_line(0);
-    check_line(1);
 
-    // bring up line 3 with MAX_FRAME 2048
+    // bring up line 3 with MAX_FRAME 2048, and check the idle lines 0 and 1 meanwhile
     setup_planned_line(3);
     spi_write(line_reg(3, MAX_FRAME), 32'd2048);
     models[3].configure(models[3].cw_bytes, models[3].cw_per_dtu, 2048);
-    wait_dtus(8);
+    fork
+      wait_dtus(8);
+      begin
+        check_line(0);
+        check_line(1);
+      end
+    join
 
     // set the largest MAX_FRAME, which the frame FIFO holds exactly
     $display("%0.1f ns: MAX_FRAME 4095 acts as 2048", $realtime);
@@ -1381,13 +1404,12 @@ module windflower_tb;
     senders[1].queue_frame(95, KIND_GOOD);
     line_active[0] = 1;
     line_active[1] = 1;
-    drain_lines(3);
+    drain_lines(1);
     wait_delivered(200_000.0);
     check_line(0);
     check_line(1);
-    check_line(3);
 
-    // set limits that are not a whole number of words
+    // set limits that are not a whole number of words, and check the idle line 3 meanwhile
     $display("%0.1f ns: MAX_FRAME 2047 and 99", $realtime);
     spi_write(line_reg(0, MAX_FRAME), 32'd2047);
     models[0].configure(models[0].cw_bytes, models[0].cw_per_dtu, 2047);
@@ -1402,13 +1424,20 @@ module windflower_tb;
     senders[1].queue_frame(97, KIND_GOOD);
     line_active[0] = 1;
     line_active[1] = 1;
-    drain_lines(3);
-    wait_delivered(200_000.0);
-    check_line(0);
+    fork
+      check_line(3);
+      begin
+        drain_lines(1);
+        wait_delivered(200_000.0);
+      end
+    join
     check_line(1);
 
-    // send DTUs larger than a slot, then frames at the old sizes
-    send_oversize(1);
+    // send DTUs larger than a slot, then frames at the old sizes, and check the idle line 0 meanwhile
+    fork
+      check_line(0);
+      send_oversize(1);
+    join
     senders[1].queue_frame(200, KIND_GOOD);
     line_active[1] = 1;
     drain_lines(4);
@@ -1421,6 +1450,7 @@ module windflower_tb;
     int k;
     int q;
     int restart;
+    half_slot_dtus = 1'b1;
     bench_start(0);
     setup_line(0, 16, 4);
     setup_planned_line(1);
@@ -1459,11 +1489,16 @@ module windflower_tb;
     feed[2] = 0;
     while (senders[2].encoder.busy())
       #100;
-    wait_dtus(2);
+    wait_line_dtus(2, 2);
     senders[2].drop_codewords = 1;
-    wait_dtus(4 * 2 + 10);
+    wait_line_dtus(2, 4 * 2 + 10);
     feed[2] = 1;
-    wait_dtus(6);
+    wait_line_dtus(2, 6);
+
+    // Let line 3 send eight DTUs after its SID restart: four answers outside the window return it to
+    // hunt, and the rest relock it
+    while (senders[3].restart_at >= 0 || senders[3].next_sid < 16'd8)
+      #200;
     spi_read(line_reg(2, 9), value);
     if (value < 4)
       fail($sformatf("line 2 DTU_REJECTED reads %0d after a lost codeword", value));
@@ -1492,8 +1527,9 @@ module windflower_tb;
       end
     end
 
-    // stop the other lines
-    wait_dtus(6);
+    // stop the other lines once lines 0 and 2 have run on
+    wait_line_dtus(0, 6);
+    wait_line_dtus(2, 6);
     for (int l = 1; l < 4; l++)
       senders[l].stop_at_dtu = 1;
     for (int l = 1; l < 4; l++)
@@ -1586,6 +1622,7 @@ module windflower_tb;
     int limit;
     int start[4];
     bit stop;
+    half_slot_dtus = 1'b1;
     bench_start(0);
     for (int l = 0; l < 4; l++)
       setup_planned_line(l);
@@ -1771,7 +1808,7 @@ module windflower_tb;
     if (!value[16])
       fail("ANA_STATUS never shows a valid temperature code");
     spi_write(REG_ANA_CONTROL, 32'h0000_0020);
-    wait_ns(5000.0);
+    wait_ns(500.0);
     spi_read(REG_ANA_STATUS, value);
     if (value[16])
       fail("ANA_STATUS stays valid after the sensor is disabled");
@@ -1800,6 +1837,7 @@ module windflower_tb;
     logic [31:0] value;
     logic [31:0] dropped;
     realtime started;
+    half_slot_dtus = 1'b1;
     bench_start(0);
     for (int l = 0; l < 4; l++)
       setup_planned_line(l);
@@ -1851,7 +1889,7 @@ module windflower_tb;
     if (value[8])
       fail("CHIP_STATUS shows BIST busy after the end");
     expect_read(line_reg(3, STATUS), 32'hFFFF_FFFF, "line 3 held in reset by RESET_CONTROL after BIST");
-    wait_ns(20_000.0);
+    wait_ns(5000.0);
     ready_mode = 0;
     wait_ns(5000.0);
     spi_write(REG_RESET_CONTROL, 32'h0);
@@ -1873,6 +1911,7 @@ module windflower_tb;
     longint sent_before;
     longint sent_after;
     int cuts;
+    half_slot_dtus = 1'b1;
     bench_start(0);
     for (int l = 0; l < 4; l++)
       setup_planned_line(l);

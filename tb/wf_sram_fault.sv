@@ -1,8 +1,9 @@
 // SRAM fault injection
 package wf_sram_fault;
 
-  // The bench names the SRAM by the end of its instance path, which the RTL, the netlists and the
-  // mutant runs all keep, and each 1P SRAM model compares its own path after every change of version.
+  // The bench names the SRAM by the part of its instance path that the RTL, the gate netlists and the
+  // mutant netlist all keep (u_line2.u_rbuf.u_ram1.u_macro), and each 1P SRAM model looks for that name in
+  // its own path after every change of version.
   string target = "";
   int data_bit = 0;
   bit level = 1'b0;

@@ -77,6 +77,62 @@ module windflower_tb;
   localparam int LAST_TS = 4;
   localparam logic [31:0] CHIP_ID = 32'h5746_4454;
 
+  // Register map as the interface document's register map gives it. A line register's address is its offset
+  // from the line's base, and fields holds the bits that the document lists.
+  typedef struct {
+    logic [7:0] address;
+    string name;
+    string access;
+    logic [31:0] fields;
+    logic [31:0] reset;
+  } register_entry;
+
+  register_entry chip_registers[$];
+  register_entry line_registers[$];
+
+  function automatic register_entry document_entry(logic [7:0] address, string name, string access,
+                                                   logic [31:0] fields, logic [31:0] reset);
+    register_entry entry;
+    entry.address = address;
+    entry.name = name;
+    entry.access = access;
+    entry.fields = fields;
+    entry.reset = reset;
+    return entry;
+  endfunction
+
+  // PARAMS follows the size that the design reports, by the document's formula.
+  function automatic void document_registers(int slots);
+    chip_registers.delete();
+    line_registers.delete();
+    chip_registers.push_back(document_entry(8'h00, "ID", "RO", '1, CHIP_ID));
+    chip_registers.push_back(document_entry(8'h01, "RESET_CONTROL", "RW", 32'h0000_003F, 32'h0));
+    chip_registers.push_back(document_entry(8'h02, "CHIP_STATUS", "RO", 32'h0000_01FF, 32'h0));
+    chip_registers.push_back(document_entry(8'h03, "PHY_DROPPED", "RO", '1, 32'h0));
+    chip_registers.push_back(document_entry(8'h04, "LINE_DROPPED", "RO", '1, 32'h0));
+    chip_registers.push_back(document_entry(8'h05, "BIST_CONTROL", "WO", 32'h0000_0001, 32'h0));
+    chip_registers.push_back(document_entry(8'h06, "BIST_STATUS", "RO", 32'h0FFF_0007, 32'h0));
+    chip_registers.push_back(document_entry(8'h07, "ANA_CONTROL", "RW", 32'h0000_00FF, 32'h0000_0020));
+    chip_registers.push_back(document_entry(8'h08, "ANA_STATUS", "RO", 32'h0001_03FF, 32'h0));
+    chip_registers.push_back(document_entry(8'h09, "PARAMS", "RO", 32'h0000_FF7F,
+                                            {16'h0, 8'(1024 / slots), 1'b0, 7'(slots)}));
+    line_registers.push_back(document_entry(8'h0, "CONFIG", "RW", 32'h0001_1FFF, 32'h0000_0440));
+    line_registers.push_back(document_entry(8'h1, "MAX_DELAY", "RW", 32'h0000_FFFF, 32'h0000_0400));
+    line_registers.push_back(document_entry(8'h2, "MAX_FRAME", "RW", 32'h0000_0FFF, 32'd1526));
+    line_registers.push_back(document_entry(8'h3, "STATUS", "RO", 32'hFFFF_7F07, 32'h0));
+    line_registers.push_back(document_entry(8'h4, "LAST_TS", "RO", 32'h0000_FFFF, 32'h0));
+    line_registers.push_back(document_entry(8'h6, "DTU_GOOD", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'h7, "DTU_UNCORR", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'h8, "DTU_DUPLICATE", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'h9, "DTU_REJECTED", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'hA, "DTU_HUNT", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'hB, "SID_SKIPPED", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'hC, "DTU_DISCARDED", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'hD, "FRAME_GOOD", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'hE, "FRAME_CRC_ERROR", "RO", '1, 32'h0));
+    line_registers.push_back(document_entry(8'hF, "FRAME_ABORTED", "RO", '1, 32'h0));
+  endfunction
+
   // run state
   real core_period = 8.51;
   bit core_hold = 1'b0;
@@ -395,12 +451,15 @@ module windflower_tb;
   // SPI master, mode 0, 50 ns clock during transfers
   int spi_stop_edge = -1;
   bit spi_tail[$];
+  semaphore spi_lock = new(1);
 
   task automatic spi_transfer(input logic [7:0] command, input logic [7:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, input int cut_edges);
     logic [55:0] bits;
     int total;
     bit read;
+    // Take the bus, because register checks of idle lines run beside traffic on the others
+    spi_lock.get(1);
     read = command == 8'h03;
     total = read ? 56 : 48;
     bits = read ? {command, address, 40'h0} : {command, address, write_data, 8'h00};
@@ -441,6 +500,7 @@ module windflower_tb;
     if (checks_on && spi_miso !== 1'b0)
       fail("spi_miso is not 0 after spi_csn rose");
     #50;
+    spi_lock.put(1);
   endtask
 
   task automatic spi_write(input logic [7:0] address, input logic [31:0] value);
@@ -475,10 +535,15 @@ module windflower_tb;
     return {15'h0, enable, 3'h0, 5'(q), 8'(k)};
   endfunction
 
-  // DTU sizes that fit a slot of W words: lines 1 and 3 use odd codewords
+  // DTU sizes that fit a slot of W words: lines 1 and 3 use odd codewords. Runs that do not test the slot size
+  // plan for half a slot, which halves the time of each round of DTUs.
+  bit half_slot_dtus = 1'b0;
+
   task automatic dtu_plan(input int l, output int k, output int q);
     int limit;
     limit = 8 * slot_words + 4;
+    if (half_slot_dtus)
+      limit = limit / 2;
     case (l)
       0: begin
         q = 4;
@@ -523,6 +588,14 @@ module windflower_tb;
 
   task automatic wait_ns(input real delay);
     #(delay);
+  endtask
+
+  // Wait until one line has sent this many more new DTUs
+  task automatic wait_line_dtus(input int l, input int count);
+    int target;
+    target = senders[l].new_dtus + count;
+    while (senders[l].new_dtus < target)
+      #200;
   endtask
 
   // Stop clk_core, send more words than the CDC FIFO holds to a disabled line, then restart the clock.
@@ -856,7 +929,7 @@ module windflower_tb;
                        frames[l].must[0]));
     if (rx_in_frame)
       fail($sformatf("a frame of line %0d stopped after %0d bytes", rx_line, rx_bytes.size()));
-    #2000;
+    #500;
     collect();
   endtask
 
@@ -894,7 +967,7 @@ module windflower_tb;
 
   task automatic final_checks();
     logic [31:0] value;
-    drain_lines(3);
+    drain_lines(1);
     wait_delivered(400_000.0);
     for (int l = 0; l < 4; l++)
       if (models[l].enabled)
@@ -963,6 +1036,81 @@ module windflower_tb;
     $display("%0.1f ns: output window ends, %0d words in %0d out_clk cycles", $realtime, rate_words, rate_edges);
   endtask
 
+  // Compare every register with the document's reset value
+  task automatic check_reset_values();
+    foreach (chip_registers[i])
+      expect_read(chip_registers[i].address, chip_registers[i].reset, $sformatf("%s after reset",
+                  chip_registers[i].name));
+    for (int l = 0; l < 4; l++) begin
+      foreach (line_registers[i])
+        expect_read(line_reg(l, line_registers[i].address), line_registers[i].reset,
+                    $sformatf("line %0d %s after reset", l, line_registers[i].name));
+      expect_read(line_reg(l, 5), 32'h0, $sformatf("line %0d unused offset 5", l));
+    end
+  endtask
+
+  // Write ones and then zeros to a writable register, and read back its fields each time
+  task automatic check_writable(input logic [7:0] address, input register_entry entry, input string what);
+    if (address == REG_RESET_CONTROL) begin
+      spi_write_reset(address, 32'hFFFF_FFFF);
+      expect_read(address, entry.fields, $sformatf("%s written with ones", what));
+      spi_write_reset(address, 32'h0);
+    end else begin
+      spi_write(address, 32'hFFFF_FFFF);
+      expect_read(address, entry.fields, $sformatf("%s written with ones", what));
+      spi_write(address, 32'h0);
+    end
+    expect_read(address, 32'h0, $sformatf("%s written with zeros", what));
+  endtask
+
+  // Write ones to every read-only register and check that it keeps its value. Chip registers are read
+  // before the write. A line's registers still hold their reset values, and each offset is tried on one line.
+  task automatic check_read_only();
+    logic [31:0] kept[int];
+    foreach (chip_registers[i])
+      if (chip_registers[i].access == "RO")
+        spi_read(chip_registers[i].address, kept[i]);
+      else
+        kept[i] = 32'h0;
+    foreach (chip_registers[i])
+      if (chip_registers[i].access != "RW")
+        spi_write(chip_registers[i].address, chip_registers[i].access == "WO" ? 32'h0 : 32'hFFFF_FFFF);
+    foreach (chip_registers[i])
+      if (chip_registers[i].access != "RW")
+        expect_read(chip_registers[i].address, kept[i], $sformatf("%s after a write", chip_registers[i].name));
+    foreach (line_registers[i])
+      if (line_registers[i].access == "RO")
+        spi_write(line_reg(i % 4, line_registers[i].address), 32'hFFFF_FFFF);
+    foreach (line_registers[i])
+      if (line_registers[i].access == "RO")
+        expect_read(line_reg(i % 4, line_registers[i].address), line_registers[i].reset,
+                    $sformatf("line %0d %s after a write", i % 4, line_registers[i].name));
+  endtask
+
+  // Wait for BIST to end. The 12 SRAMs take about 61,000 clk_core cycles, so BIST must still be busy 0.45 ms
+  // after its start, and BIST_STATUS is read back to back from then on.
+  task automatic wait_bist_end(input realtime started, output logic [31:0] value);
+    wait_ns(450_000.0 - ($realtime - started));
+    spi_read(REG_BIST_STATUS, value);
+    if (value[1:0] !== 2'b01)
+      fail($sformatf("BIST_STATUS 0x%08x 0.45 ms after the start, expected busy", value));
+    for (int attempt = 0; attempt < 100 && value[1] !== 1'b1; attempt++)
+      spi_read(REG_BIST_STATUS, value);
+    $display("%0.1f ns: BIST_STATUS 0x%08x", $realtime, value);
+    if (value[1] !== 1'b1)
+      fail("BIST did not end within 0.75 ms");
+  endtask
+
+  // Stick one data output bit of the SRAMs whose instance path holds a name, or release them with no name
+  task automatic stick_sram_bit(input string name, input int data_bit, input bit level);
+    wf_sram_fault::target = name;
+    wf_sram_fault::data_bit = data_bit;
+    wf_sram_fault::level = level;
+    wf_sram_fault::taken = 0;
+    wf_sram_fault::version++;
+    #1;
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -995,7 +1143,7 @@ module windflower_tb;
     measure_output();
     wait_ns(8000.0);
     $display("FIGURE workload_end_ns %0d", int'($realtime));
-    drain_lines(3);
+    drain_lines(1);
     wait_delivered(100_000.0);
     spi_read(REG_PHY_DROPPED, phy_dropped);
     spi_read(REG_LINE_DROPPED, line_dropped);
@@ -1099,6 +1247,7 @@ module windflower_tb;
   endtask
 
   task automatic run_uncorr();
+    half_slot_dtus = 1'b1;
     bench_start(0);
     for (int l = 0; l < 4; l++)
       setup_planned_line(l);
@@ -1141,6 +1290,7 @@ module windflower_tb;
   endtask
 
   task automatic run_crc_error();
+    half_slot_dtus = 1'b1;
     bench_start(0);
     for (int l = 0; l < 4; l++)
       setup_planned_line(l);
@@ -1216,16 +1366,20 @@ module windflower_tb;
       senders[l].queue_frame(5, KIND_GOOD);
       senders[l].queue_frame(64, KIND_GOOD);
     end
-    drain_lines(3);
+    drain_lines(1);
     wait_delivered(200_000.0);
-    check_line(0);
-    check_line(1);
 
-    // bring up line 3 with MAX_FRAME 2048
+    // bring up line 3 with MAX_FRAME 2048, and check the idle lines 0 and 1 meanwhile
     setup_planned_line(3);
     spi_write(line_reg(3, MAX_FRAME), 32'd2048);
     models[3].configure(models[3].cw_bytes, models[3].cw_per_dtu, 2048);
-    wait_dtus(8);
+    fork
+      wait_dtus(8);
+      begin
+        check_line(0);
+        check_line(1);
+      end
+    join
 
     // set the largest MAX_FRAME, which the frame FIFO holds exactly
     $display("%0.1f ns: MAX_FRAME 4095 acts as 2048", $realtime);
@@ -1250,13 +1404,12 @@ module windflower_tb;
     senders[1].queue_frame(95, KIND_GOOD);
     line_active[0] = 1;
     line_active[1] = 1;
-    drain_lines(3);
+    drain_lines(1);
     wait_delivered(200_000.0);
     check_line(0);
     check_line(1);
-    check_line(3);
 
-    // set limits that are not a whole number of words
+    // set limits that are not a whole number of words, and check the idle line 3 meanwhile
     $display("%0.1f ns: MAX_FRAME 2047 and 99", $realtime);
     spi_write(line_reg(0, MAX_FRAME), 32'd2047);
     models[0].configure(models[0].cw_bytes, models[0].cw_per_dtu, 2047);
@@ -1271,13 +1424,20 @@ module windflower_tb;
     senders[1].queue_frame(97, KIND_GOOD);
     line_active[0] = 1;
     line_active[1] = 1;
-    drain_lines(3);
-    wait_delivered(200_000.0);
-    check_line(0);
+    fork
+      check_line(3);
+      begin
+        drain_lines(1);
+        wait_delivered(200_000.0);
+      end
+    join
     check_line(1);
 
-    // send DTUs larger than a slot, then frames at the old sizes
-    send_oversize(1);
+    // send DTUs larger than a slot, then frames at the old sizes, and check the idle line 0 meanwhile
+    fork
+      check_line(0);
+      send_oversize(1);
+    join
     senders[1].queue_frame(200, KIND_GOOD);
     line_active[1] = 1;
     drain_lines(4);
@@ -1290,6 +1450,7 @@ module windflower_tb;
     int k;
     int q;
     int restart;
+    half_slot_dtus = 1'b1;
     bench_start(0);
     setup_line(0, 16, 4);
     setup_planned_line(1);
@@ -1328,11 +1489,16 @@ module windflower_tb;
     feed[2] = 0;
     while (senders[2].encoder.busy())
       #100;
-    wait_dtus(2);
+    wait_line_dtus(2, 2);
     senders[2].drop_codewords = 1;
-    wait_dtus(4 * 2 + 10);
+    wait_line_dtus(2, 4 * 2 + 10);
     feed[2] = 1;
-    wait_dtus(6);
+    wait_line_dtus(2, 6);
+
+    // Let line 3 send eight DTUs after its SID restart: four answers outside the window return it to
+    // hunt, and the rest relock it
+    while (senders[3].restart_at >= 0 || senders[3].next_sid < 16'd8)
+      #200;
     spi_read(line_reg(2, 9), value);
     if (value < 4)
       fail($sformatf("line 2 DTU_REJECTED reads %0d after a lost codeword", value));
@@ -1361,8 +1527,9 @@ module windflower_tb;
       end
     end
 
-    // stop the other lines
-    wait_dtus(6);
+    // stop the other lines once lines 0 and 2 have run on
+    wait_line_dtus(0, 6);
+    wait_line_dtus(2, 6);
     for (int l = 1; l < 4; l++)
       senders[l].stop_at_dtu = 1;
     for (int l = 1; l < 4; l++)
@@ -1455,6 +1622,7 @@ module windflower_tb;
     int limit;
     int start[4];
     bit stop;
+    half_slot_dtus = 1'b1;
     bench_start(0);
     for (int l = 0; l < 4; l++)
       setup_planned_line(l);
@@ -1520,29 +1688,10 @@ module windflower_tb;
     bench_start(1);
 
     // read every reset value
-    $display("%0.1f ns: reset values", $realtime);
-    expect_read(REG_ID, CHIP_ID, "ID");
-    expect_read(REG_RESET_CONTROL, 32'h0, "RESET_CONTROL");
-    expect_read(REG_CHIP_STATUS, 32'h0, "CHIP_STATUS");
-    expect_read(REG_PHY_DROPPED, 32'h0, "PHY_DROPPED");
-    expect_read(REG_LINE_DROPPED, 32'h0, "LINE_DROPPED");
-    expect_read(REG_BIST_CONTROL, 32'h0, "BIST_CONTROL");
-    expect_read(REG_BIST_STATUS, 32'h0, "BIST_STATUS");
-    expect_read(REG_ANA_CONTROL, 32'h20, "ANA_CONTROL");
-    expect_read(REG_ANA_STATUS, 32'h0, "ANA_STATUS");
-    expect_read(REG_PARAMS, {16'h0, 8'(slot_words), 8'(nslots)}, "PARAMS");
-    for (int l = 0; l < 4; l++) begin
-      expect_read(line_reg(l, CONFIG), 32'h0000_0440, "CONFIG");
-      expect_read(line_reg(l, MAX_DELAY), 32'h0000_0400, "MAX_DELAY");
-      expect_read(line_reg(l, MAX_FRAME), 32'd1526, "MAX_FRAME");
-      spi_read(line_reg(l, STATUS), value);
-      if (value[14:0] !== 15'h0)
-        fail($sformatf("line %0d STATUS reads 0x%08x after reset", l, value));
-      expect_read(line_reg(l, LAST_TS), 32'h0, "LAST_TS");
-      expect_read(line_reg(l, 5), 32'h0, "unmapped line offset 5");
-      for (int offset = 6; offset < 16; offset++)
-        expect_read(line_reg(l, offset), 32'h0, counter_names[offset]);
-    end
+    document_registers(nslots);
+    $display("%0.1f ns: reset values of %0d chip registers and %0d registers of each line", $realtime,
+             chip_registers.size(), line_registers.size());
+    check_reset_values();
 
     // send words to the disabled lines
     $display("%0.1f ns: words for disabled lines", $realtime);
@@ -1561,15 +1710,19 @@ module windflower_tb;
 
     // write and read every field
     $display("%0.1f ns: register fields", $realtime);
+    foreach (chip_registers[i])
+      if (chip_registers[i].access == "RW")
+        check_writable(chip_registers[i].address, chip_registers[i], chip_registers[i].name);
+    for (int l = 0; l < 4; l++)
+      foreach (line_registers[i])
+        if (line_registers[i].access == "RW")
+          check_writable(line_reg(l, line_registers[i].address), line_registers[i],
+                         $sformatf("line %0d %s", l, line_registers[i].name));
+
+    // give each line values of its own
     for (int l = 0; l < 4; l++) begin
-      spi_write(line_reg(l, CONFIG), 32'hFFFE_FFFF);
-      expect_read(line_reg(l, CONFIG), 32'h0000_1FFF, "CONFIG fields");
       spi_write(line_reg(l, CONFIG), 32'h0000_0440 | 32'(l));
-      spi_write(line_reg(l, MAX_DELAY), 32'hFFFF_FFFF);
-      expect_read(line_reg(l, MAX_DELAY), 32'h0000_FFFF, "MAX_DELAY fields");
       spi_write(line_reg(l, MAX_DELAY), 32'h0000_1234 + 32'(l));
-      spi_write(line_reg(l, MAX_FRAME), 32'hFFFF_FFFF);
-      expect_read(line_reg(l, MAX_FRAME), 32'h0000_0FFF, "MAX_FRAME fields");
       spi_write(line_reg(l, MAX_FRAME), 32'd700 + 32'(l));
     end
     for (int l = 0; l < 4; l++) begin
@@ -1577,32 +1730,14 @@ module windflower_tb;
       expect_read(line_reg(l, MAX_DELAY), 32'h0000_1234 + 32'(l), "MAX_DELAY per line");
       expect_read(line_reg(l, MAX_FRAME), 32'd700 + 32'(l), "MAX_FRAME per line");
     end
-    spi_write(REG_ANA_CONTROL, 32'hFFFF_FFFF);
-    expect_read(REG_ANA_CONTROL, 32'h0000_00FF, "ANA_CONTROL fields");
     spi_write(REG_ANA_CONTROL, 32'h0000_0021);
     expect_read(REG_ANA_CONTROL, 32'h0000_0021, "ANA_CONTROL");
 
     // write read-only and unmapped registers
     $display("%0.1f ns: read-only and unmapped registers", $realtime);
-    spi_write(REG_ID, 32'h0);
-    spi_write(REG_CHIP_STATUS, 32'hFFFF_FFFF);
-    spi_write(REG_PHY_DROPPED, 32'h1234_5678);
-    spi_write(REG_LINE_DROPPED, 32'h1234_5678);
-    spi_write(REG_BIST_STATUS, 32'hFFFF_FFFF);
-    spi_write(REG_PARAMS, 32'h0);
-    spi_write(REG_ANA_STATUS, 32'hFFFF_FFFF);
-    spi_write(line_reg(2, STATUS), 32'hFFFF_FFFF);
-    spi_write(line_reg(2, LAST_TS), 32'hFFFF_FFFF);
-    spi_write(line_reg(2, 6), 32'h0000_0055);
-    spi_write(line_reg(2, 15), 32'h0000_0055);
-    expect_read(REG_ID, CHIP_ID, "ID after a write");
+    check_read_only();
     expect_read(REG_LINE_DROPPED, 32'd75, "LINE_DROPPED after a write");
     expect_read(REG_PHY_DROPPED, 32'd19, "PHY_DROPPED after a write");
-    expect_read(REG_PARAMS, {16'h0, 8'(slot_words), 8'(nslots)}, "PARAMS after a write");
-    expect_read(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a write");
-    expect_read(line_reg(2, 6), 32'h0, "DTU_GOOD after a write");
-    expect_read(line_reg(2, 15), 32'h0, "FRAME_ABORTED after a write");
-    expect_read(line_reg(2, LAST_TS), 32'h0, "LAST_TS after a write");
     unmapped = '{8'h0A, 8'h0F, 8'h15, 8'h45, 8'h50, 8'hFF};
     foreach (unmapped[i]) begin
       spi_write(unmapped[i], 32'hFFFF_FFFF);
@@ -1656,6 +1791,7 @@ module windflower_tb;
       expect_read(line_reg(l, STATUS), 32'hFFFF_FFFF, "STATUS in reset");
       expect_read(line_reg(l, 6), 32'hFFFF_FFFF, "DTU_GOOD in reset");
       expect_read(line_reg(l, 15), 32'hFFFF_FFFF, "FRAME_ABORTED in reset");
+      expect_read(line_reg(l, 5), 32'hFFFF_FFFF, "unused offset 5 in reset");
       expect_read(line_reg(l, CONFIG), 32'h0000_0440 | 32'(l), "CONFIG kept in reset");
     end
     spi_write(REG_RESET_CONTROL, 32'h0000_0020);
@@ -1672,7 +1808,7 @@ module windflower_tb;
     if (!value[16])
       fail("ANA_STATUS never shows a valid temperature code");
     spi_write(REG_ANA_CONTROL, 32'h0000_0020);
-    wait_ns(5000.0);
+    wait_ns(500.0);
     spi_read(REG_ANA_STATUS, value);
     if (value[16])
       fail("ANA_STATUS stays valid after the sensor is disabled");
@@ -1700,6 +1836,8 @@ module windflower_tb;
   task automatic run_bist();
     logic [31:0] value;
     logic [31:0] dropped;
+    realtime started;
+    half_slot_dtus = 1'b1;
     bench_start(0);
     for (int l = 0; l < 4; l++)
       setup_planned_line(l);
@@ -1725,6 +1863,7 @@ module windflower_tb;
       blind_line(l);
     spi_read(REG_PHY_DROPPED, dropped);
     $display("%0.1f ns: BIST starts with out_ready low", $realtime);
+    started = $realtime;
     spi_write_reset(REG_BIST_CONTROL, 32'h1);
     spi_read(REG_BIST_STATUS, value);
     if (value[1:0] != 2'b01)
@@ -1743,19 +1882,14 @@ module windflower_tb;
       raw_words.push_back({2'(i % 4), 1'b0, 1'b0, 16'(i)});
     wait_ns(3000.0);
     expect_read(REG_PHY_DROPPED, dropped + 32'd100, "PHY_DROPPED after 100 words during BIST");
-    value = 0;
-    while (!value[1]) begin
-      wait_ns(50_000.0);
-      spi_read(REG_BIST_STATUS, value);
-      $display("%0.1f ns: BIST_STATUS 0x%08x", $realtime, value);
-    end
+    wait_bist_end(started, value);
     if (value !== 32'h0000_0006)
       fail($sformatf("BIST_STATUS 0x%08x at the end, expected done and pass", value));
     spi_read(REG_CHIP_STATUS, value);
     if (value[8])
       fail("CHIP_STATUS shows BIST busy after the end");
     expect_read(line_reg(3, STATUS), 32'hFFFF_FFFF, "line 3 held in reset by RESET_CONTROL after BIST");
-    wait_ns(20_000.0);
+    wait_ns(5000.0);
     ready_mode = 0;
     wait_ns(5000.0);
     spi_write(REG_RESET_CONTROL, 32'h0);
@@ -1777,6 +1911,7 @@ module windflower_tb;
     longint sent_before;
     longint sent_after;
     int cuts;
+    half_slot_dtus = 1'b1;
     bench_start(0);
     for (int l = 0; l < 4; l++)
       setup_planned_line(l);
@@ -1926,6 +2061,44 @@ module windflower_tb;
     final_checks();
   endtask
 
+  // Stick one data output bit of one reorder buffer SRAM, and check that BIST fails that SRAM alone and that
+  // the next start clears the result
+  task automatic run_bist_stuck();
+    logic [31:0] value;
+    logic [31:0] expected;
+    realtime started;
+    int line;
+    int ram;
+    int data_bit;
+    bench_start(0);
+    line = 2;
+    ram = 1;
+    data_bit = 37;
+    stick_sram_bit($sformatf("u_line%0d.u_rbuf.u_ram%0d.u_macro", line, ram), data_bit, 1'b1);
+    if (wf_sram_fault::taken != 1)
+      fail($sformatf("%0d SRAM models took the stuck bit, expected exactly 1", wf_sram_fault::taken));
+
+    // run BIST with the stuck bit
+    $display("%0.1f ns: BIST starts with data bit %0d of line %0d u_rbuf.u_ram%0d stuck at 1", $realtime, data_bit,
+             line, ram);
+    started = $realtime;
+    spi_write(REG_BIST_CONTROL, 32'h1);
+    wait_bist_end(started, value);
+    expected = 32'h0000_0002 | (32'h1 << (16 + 3 * line + ram));
+    if (value !== expected)
+      fail($sformatf("BIST_STATUS 0x%08x at the end, expected 0x%08x (done, failed, fail flag %0d alone)", value,
+                     expected, 3 * line + ram));
+    spi_read(REG_CHIP_STATUS, value);
+    if (value[8] !== 1'b0)
+      fail($sformatf("CHIP_STATUS 0x%08x shows BIST busy after the end", value));
+
+    // restart BIST with the SRAM repaired
+    $display("%0.1f ns: BIST restarts with the SRAM repaired", $realtime);
+    stick_sram_bit("", 0, 1'b0);
+    spi_write(REG_BIST_CONTROL, 32'h1);
+    expect_read(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS right after a restart");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
@@ -1943,6 +2116,7 @@ module windflower_tb;
       "backpressure": run_backpressure();
       "spi_regs": run_spi_regs();
       "bist": run_bist();
+      "bist_stuck": run_bist_stuck();
       "resets": run_resets();
       "slots": run_slots();
       default: fail($sformatf("unknown test %s", test_name));

@@ -41,8 +41,12 @@ $(KIT_LINKS):
 	ln -sf $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(BUILD)/kit/sram_2p_slow.lib
 
 # Synthesis
-$(BUILD)/synth/inputs.sha: FORCE design.json $(RTL_FILES) flow/synth.ys views/wf_ana_slow_1p08V_125C.lib
-	$(call stamp)
+# The stamp takes only the parts of the design file that synthesis reads, so that a change to the bench's
+# runs does not synthesize again.
+SYNTH_DESIGN := $(shell $(PYTHON) -c 'import json, hashlib; d = json.load(open("design.json")); \
+	print(hashlib.sha256(json.dumps([d.get(k) for k in ("top", "files", "defines", "inc")]).encode()).hexdigest())')
+$(BUILD)/synth/inputs.sha: FORCE $(RTL_FILES) flow/synth.ys views/wf_ana_slow_1p08V_125C.lib
+	$(call stamp,$(SYNTH_DESIGN))
 
 $(BUILD)/synth/windflower.v: $(BUILD)/synth/inputs.sha | $(KIT_LINKS)
 	@mkdir -p $(BUILD)/synth $(BUILD)/logs

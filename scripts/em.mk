@@ -4,8 +4,9 @@ PYTHON ?= python3
 EM_RUN ?= build/signoff/windflower
 EM_CASE := tests/cases/em_rail
 EM_BAD := build/em_check_bad
+EM_LAYOUT_IMAGE ?= build/flow/reports/final.png
 
-.PHONY: em-check em-check-bad
+.PHONY: em-check em-check-bad em-overlay
 
 # Hold a sign-off run's grid currents to the LEF limits, and draw its IR and EM maps in EM_RUN/em
 em-check:
@@ -24,3 +25,8 @@ em-check-bad:
 	if ! grep -q "^  VDD Metal1 (1430.13, 2884.14) to (1437.13, 2884.14)" $(EM_BAD)/narrow.log; then \
 		echo "em-check-bad: FAILED, the check did not name the narrowed rail"; exit 1; fi
 	@echo "em-check-bad: passed, the narrowed rail fails the check"
+
+# Lay each map of EM_RUN over the layout picture of the same layout
+# The check compares picture size, die outline, scale bar and supply pad outlines pixel for pixel.
+em-overlay:
+	$(PYTHON) scripts/map_overlay.py $(EM_LAYOUT_IMAGE) $(EM_RUN)/em/*.png

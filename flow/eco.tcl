@@ -81,7 +81,9 @@ foreach net [$block getNets] {
 
 # Detailed routing of the touched nets
 # Should the router still stop with DRT-1010 on a non-orthogonal wire piece, which an extraction in this
-# session would leave at patched pins, that net loses its wiring and the route runs again.
+# session would leave at patched pins, or with DRT-0206 on a net whose wires it reads as broken, that net
+# loses its wiring and the route runs again. DRT-0206 came in run 016's slow session on the trunks that the
+# fast session had routed again with antenna diodes (core_clk_core, clk_core_sram_west_mid_*_out).
 proc route_touched {} {
     global build_dir block
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
@@ -97,6 +99,9 @@ proc route_touched {} {
         foreach {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {
             lappend nets $name
         }
+        foreach {match name} [regexp -all -inline -line {checkConnectivity break, net (\S+)$} $text] {
+            lappend nets $name
+        }
         set nets [lsort -unique $nets]
         if {[llength $nets] == 0} { error "eco: detailed route failed: $message" }
         foreach name $nets {
@@ -106,7 +111,7 @@ proc route_touched {} {
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
-        puts "eco: route attempt $attempt stopped on non-orthogonal wires of [llength $nets] nets, routing them again"
+        puts "eco: route attempt $attempt stopped on the wires of [llength $nets] nets ([join $nets {, }]), routing them again"
     }
     error "eco: detailed route still fails after 4 attempts"
 }

@@ -83,7 +83,8 @@ foreach net [$block getNets] {
 # Should the router still stop with DRT-1010 on a non-orthogonal wire piece, which an extraction in this
 # session would leave at patched pins, or with DRT-0206 on a net whose wires it reads as broken, that net
 # loses its wiring and the route runs again. DRT-0206 came in run 016's slow session on the trunks that the
-# fast session had routed again with antenna diodes (core_clk_core, clk_core_sram_west_mid_*_out).
+# fast session had routed again with antenna diodes (core_clk_core, clk_core_sram_west_mid_*_out), and
+# then every trunk is routed again.
 proc route_touched {} {
     global build_dir block
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
@@ -99,8 +100,11 @@ proc route_touched {} {
         foreach {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {
             lappend nets $name
         }
-        foreach {match name} [regexp -all -inline -line {checkConnectivity break, net (\S+)$} $text] {
-            lappend nets $name
+        # The router prints the broken nets outside its log, so every trunk is routed again
+        if {[regexp {DRT-0206} $text]} {
+            foreach net [$block getNets] {
+                if {[$net getNonDefaultRule] ne "NULL"} { lappend nets [$net getName] }
+            }
         }
         set nets [lsort -unique $nets]
         if {[llength $nets] == 0} { error "eco: detailed route failed: $message" }

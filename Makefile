@@ -161,12 +161,15 @@ $(BUILD)/route/windflower.odb: $(BUILD)/route/inputs.sha
 
 route: $(BUILD)/route/windflower.odb
 
-# Timing ECO on the routed database: hold at the fast corner, then setup, slew and capacitance at the slow one
-# ECO=0 passes the routed database on unchanged.
+# Timing ECO on the routed database: hold at the fast corner, on parasitics extracted in a session of their own
+# ECO_SLOW=1 adds a session at the slow corner for setup, slew and capacitance. It is left out by default:
+# in run 016 its slew repair put fanout buffers that, once legalized and routed, drove up to 0.64 pF with
+# 4 ns of slew, and setup fell to -4.06 ns. ECO=0 passes the routed database on unchanged.
 ECO ?= 1
+ECO_SLOW ?= 0
 $(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/windflower.odb flow/eco.tcl flow/extract.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
 		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
-	$(call stamp,$(ECO))
+	$(call stamp,$(ECO) $(ECO_SLOW))
 
 $(BUILD)/eco/windflower.odb: $(BUILD)/eco/inputs.sha
 	@mkdir -p $(BUILD)/eco $(BUILD)/reports $(BUILD)/logs
@@ -178,6 +181,7 @@ $(BUILD)/eco/windflower.odb: $(BUILD)/eco/inputs.sha
 		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_route.log && \
 	FLOW_MODE=func FLOW_CORNER=fast ECO_INPUT=route/windflower.odb ECO_SPEF=eco/route ECO_OUTPUT=eco/func_fast.odb \
 		$(call TIME,eco_func_fast) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_func_fast.log && \
+	if [ "$(ECO_SLOW)" = 0 ]; then cp $(BUILD)/eco/func_fast.odb $@; exit 0; fi; \
 	EXTRACT_INPUT=eco/func_fast.odb EXTRACT_OUTPUT=eco/func_fast \
 		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_fast.log && \
 	FLOW_MODE=func FLOW_CORNER=slow ECO_INPUT=eco/func_fast.odb ECO_SPEF=eco/func_fast ECO_OUTPUT=eco/windflower.odb \

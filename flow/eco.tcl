@@ -122,10 +122,6 @@ proc route_touched {} {
 
 # Repair on the extracted layout
 remove_fillers
-set placed_before {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed_before [$inst getName] [[$inst getMaster] getName] }
-}
 global_route -start_incremental
 if {$split_ties} {
     set stdcell_lib [get_name [lindex [get_libs *stdcell*] 0]]
@@ -178,20 +174,7 @@ if {$flow_corner eq "fast"} {
     }
     puts "eco: $delayed output pads behind delay cells"
 }
-# Legalize only the new and resized cells
-# In run 016 the slow session's legalization moved cells around the new buffers, among them the antenna
-# diodes of the fast session on the SRAM branch's trunks, whose routes then broke (DRT-0206 on
-# core_clk_core and clk_core_sram_west_mid_*_out). Every other cell stays where it is.
-set locked {}
-dict for {name master} $placed_before {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 step_done "repair"
 
 # Reroute every net whose pins changed or moved

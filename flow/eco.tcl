@@ -205,7 +205,23 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: antenna round $round, $violations violating nets"
     if {$violations == 0} break
     remove_fillers
+    set before {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { dict set before [$net getName] [net_signature $net] }
+    }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+
+    # Route every net that got a diode again from scratch
+    # Routed incrementally onto their old wires, the trunks that got diodes in run 016's ECO were left open
+    # (sign-off's parasitics check found 7 nets, core_clk_core among them, with partial parasitics).
+    set diode_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || ([dict exists $before [$net getName]] && [dict get $before [$net getName]] eq [net_signature $net])} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr diode_nets
+    }
+    puts "eco: $diode_nets nets with new diodes to route again"
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     route_touched

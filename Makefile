@@ -162,10 +162,12 @@ $(BUILD)/route/windflower.odb: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/windflower.odb
 
 # Timing ECO on the routed database: hold at the fast corner, on parasitics extracted in a session of their own
-# ECO_SLOW=1 adds a session at the slow corner for setup, slew and capacitance. It is left out by default:
-# in run 016 its slew repair put fanout buffers that, once legalized and routed, drove up to 0.64 pF with
-# 4 ns of slew, and setup fell to -4.06 ns. ECO=0 passes the routed database on unchanged.
-ECO ?= 1
+# ECO=1 runs it; it is left out by default. On run 016's routed layout it repaired hold at fast to -0.037 ns
+# and cleared the antenna nets, but left seven clock trunks (core_clk_core and the SRAM branch's west side)
+# with open routes, which sign-off's parasitics check found in both versions that were run. ECO_SLOW=1 adds
+# a session at the slow corner for setup, slew and capacitance: in run 016 its slew repair left fanout
+# buffers driving up to 0.64 pF with 4 ns of slew after legalization, and setup fell to -4.06 ns.
+ECO ?= 0
 ECO_SLOW ?= 0
 $(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/windflower.odb flow/eco.tcl flow/extract.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
 		flow/settings.tcl flow/rc.tcl $(SDC_FILES)

@@ -49,18 +49,20 @@ First review
        functional peak.
      - high
      - ``wf_bist_seq`` tests one SRAM at a time.
-     - ``bist``; the BIST run's power on the final netlist against the workload's (``make bist-power``): in run
-       010, 94.82 mW against 108.24 mW at the typical corner (ratio 0.876); with every SRAM under test at once
-       (``make bist-power-bad``) the same netlist draws 162.61 mW and the check fails, as it must
+     - ``bist`` and ``bist_stuck``; the BIST run's power on the final netlist against the workload's (``make
+       bist-power``): in run 016, 97.49 mW against 111.65 mW at the typical corner (ratio 0.873); with every
+       SRAM under test at once (``make bist-power-bad``) the same netlist draws 165.28 mW and the check fails,
+       as it must
    * - R6
      - ``out_clk`` from a divider far from the output registers reaches its pin about 1 ns after the data.
      - high
      - The divider flop sits beside the ``out_clk`` pad in the output register group, and data paths are kept
        at least as long as the clock path.
-     - sign-off output setup and hold on ``out_*``: in run 014 (full sign-off run on the final layout of the
-       flow of commit 0d309b4) setup and output hold are met at every corner in every mode; run 010 had missed
-       output hold on ``out_data`` by up to 0.112 ns at fast before the hold stage put delay cells ahead of the
-       output pads
+     - sign-off output setup and hold on ``out_*``: in run 016 (full sign-off run on the final layout of the
+       flow of commit 2b2f826, routed database without the ECO) output setup is met at every corner and output
+       hold misses by 0.065 ns at fast on ``out_data[9]`` alone, which is open; the ECO's fast session puts a
+       delay cell ahead of that pad, and its result is not in the final layout. Run 014 met output hold
+       everywhere
    * - R7
      - A codeword of odd length puts a DTU boundary inside a word, and every second DTU is offset by a byte.
      - medium
@@ -82,16 +84,17 @@ First review
      - The 5 pF board load exceeds every output pad's Liberty capacitance limit at slow.
      - medium
      - The pads' outside pins are listed under ``[[timing.macro_pin]]`` and held to their tables (10 pF).
-     - sign-off electrical check: in run 014 the 42 listed pad pins are held to their tables' range (their slew
+     - sign-off electrical check: in run 016 the 42 listed pad pins are held to their tables' range (their slew
        is not judged, as the check's note says), and none is among the check's misses; it fails for other pins
-       (20 over their slew limit and 26 over their capacitance limit at slow), listed as open
+       (34 over their slew limit and 23 over their capacitance limit at slow), listed as open
    * - R11
      - A 1.0 ns SRAM clock lead leaves -0.06 to +0.02 ns of hold at the SRAM inputs at slow.
      - medium
      - The lead is about 1.25 ns at slow (0.6 ns at fast), with delay cells only where it falls short.
-     - sign-off hold at the SRAM inputs and the clock-lead report: in run 014 the lead is 1.247 ns at slow with
-       extracted parasitics (``make clock-check``); the worst SRAM input hold is +0.049 ns at slow and -0.165 ns
-       at fast (``u_line0.u_rbuf.u_ram0``, whose clock pin is the SRAM branch's latest), which is open
+     - sign-off hold at the SRAM inputs and the clock-lead report: in run 016 the lead is 1.235 ns at slow with
+       extracted parasitics and the SRAM clock pins spread over 0.270 ns (``make clock-check``, whose bound of
+       0.15 ns is missed); every SRAM input meets hold at every corner. Run 014 had missed by 0.165 ns at fast
+       at ``u_line0.u_rbuf.u_ram0``, the SRAM branch's latest clock pin then
    * - R12
      - The 10-cycle release limit was counted from the steering register, one cycle late.
      - low

@@ -78,8 +78,8 @@ First review
      - ``spi_miso`` launched on the falling edge has 4.75 ns where about 7.8 ns are needed at slow.
      - high
      - MISO changes on the rising edge just after the master samples, which leaves 30 ns.
-     - sign-off output timing on ``spi_miso``: in run 014, setup slack 22.58 ns at slow and 26.89 ns at fast,
-       hold met
+     - sign-off output timing on ``spi_miso``: in run 016, setup slack 23.414 ns at slow and hold slack
+       1.998 ns at fast
    * - R10
      - The 5 pF board load exceeds every output pad's Liberty capacitance limit at slow.
      - medium

@@ -6,7 +6,8 @@ temperature sensor and bandgap (``wf_ana``) sit in the notch at the lower right 
 what you need to put the chip on a board, bring it up and test it, and what the analog group needs to finish
 ``wf_ana``. The pins, registers and port budgets are in the Windflower-DTU interface document, and each pad's
 number, place and bond pad are in the Windflower-DTU pinout, which ``make pinout`` generates from the final
-database. Measured figures are those of run 014, the last full sign-off run. The design is not signed off.
+database. Measured figures are those of run 016, the last full sign-off run, on its final layout with a die
+of 3,192 um square. The design is not signed off, and the section Open items lists what run 016 misses.
 
 Supplies and pads
 -----------------
@@ -69,6 +70,14 @@ Clocks
 ``clk_core``, ``phy_clk`` and ``spi_sclk`` are mutually asynchronous, and the constraints give each a 50%
 duty cycle. In test mode ``phy_clk`` and ``spi_sclk`` are not used, because every flop runs on ``clk_core``.
 
+Run 016 misses the clock targets on the PHY side. The placer split the FIFO entries of the PHY crossing
+``u_phy_cdc`` between the first two line channels, and each entry's gated clock tree spans both. ``clk_phy``
+therefore spreads over 2.29 ns at slow, and its latest register is 4.086 ns from the pad against a target of
+3.5 ns. Its port registers lie up to 0.959 ns from their mean at slow, against 0.5 ns, and 72 clock pins, 70
+of them in the crossing, have more than 150 ps of slew at typical, the worst 497 ps. The SRAM clock pins
+spread over 0.270 ns at slow against 0.15 ns. ``clk_core`` meets its insertion target with 3.381 ns, and every
+SRAM input meets hold.
+
 Board loads and timing at the pins
 ----------------------------------
 
@@ -77,9 +86,9 @@ drives 5 pF. The analog pins get neither. The 5 pF lie above the output pad's Li
 slow corner) but inside its delay tables (10 pF), and the sign-off holds the pads to those tables. Cell and
 wire delays carry 5% on-chip variation, and the analog pads 10%.
 
-The budgets are given in the interface document, section Timing at the pins. Run 014's sign-off met them in
-function mode with the slacks below. Each is the smallest slack of an endpoint whose worst path starts or
-ends at those pins.
+The budgets are given in the interface document, section Timing at the pins. Run 016's sign-off meets them
+in function mode with the slacks below, except output hold at ``out_data[9]`` at the fast corner. Each is the
+smallest slack of an endpoint whose worst path starts or ends at those pins.
 
 .. list-table::
    :header-rows: 1
@@ -88,20 +97,29 @@ ends at those pins.
      - setup slack at slow
      - hold slack at fast
    * - PHY inputs
-     - 0.671 ns
-     - 0.236 ns
+     - 0.005 ns
+     - 0.230 ns
    * - ``out_*`` outputs
-     - 4.102 ns
-     - 0.080 ns
+     - 3.986 ns
+     - -0.065 ns at ``out_data[9]``, a miss
    * - ``out_ready``
-     - 0.643 ns
+     - 0.680 ns
      - met, with no figure of its own
    * - ``spi_csn``, ``spi_mosi``
-     - 26.829 ns
-     - 0.390 ns
+     - 26.587 ns
+     - 0.459 ns
    * - ``spi_miso``
-     - 22.584 ns
-     - 2.036 ns
+     - 23.414 ns
+     - 1.998 ns
+
+``spi_csn`` also clears the SPI registers asynchronously, with 26.381 ns of recovery slack at slow and
+0.335 ns of removal slack at fast. The PHY inputs meet setup at slow by only 5 ps, because their path to the
+crossing's input register carries the delay cells that hold repair put there (run 014 had 0.671 ns).
+
+The pins meet their budgets, but the PHY crossing behind them does not meet its own timing in run 016. Hold at
+its FIFO entry registers, mostly on paths from its input register, misses by up to 0.412 ns at slow, 0.215 ns
+at typical and 0.145 ns at fast, and the release of the entries' reset from the PHY-side synchroniser misses
+removal by up to 0.124 ns at fast. Until this is closed, the crossing may store a PHY word wrongly on silicon.
 
 Output port
 ~~~~~~~~~~~
@@ -111,8 +129,15 @@ on which ``out_clk`` rises. At the pins the outputs therefore change just after 
 and hold until just after the next one, and your receiver samples them on that next rising edge. The
 constraints make each output settle at least 8.5 ns before that edge at the pin (maximum output delay 8.5 ns
 in the 17.02 ns period) and hold until the edge (minimum output delay 0). Because the minimum output delay is
-0, the chip gives your receiver no hold time beyond the 0.080 ns margin above. Use a
-receiver whose hold time is 0 or less, and keep the ``out_clk`` trace no longer than the data traces.
+0, the chip gives your receiver no hold time beyond the margin in the table above. Use a receiver whose hold
+time is 0 or less, and keep the ``out_clk`` trace no longer than the data traces.
+
+In run 016 that margin is negative. At the fast corner ``out_data[9]`` changes 2.758 ns after the edge of
+``clk_core`` and ``out_clk`` rises 2.811 ns after it, both at the pins. The bit therefore changes about
+0.05 ns before the ``out_clk`` edge on which your receiver takes its previous value, and the hold check
+misses by 0.065 ns. The other outputs meet hold at fast, but ``out_eof`` by only 0.003 ns. At typical and
+slow every output meets, by at least 0.043 ns. The repair, a delay cell in front of the ``out_data[9]`` pad,
+is not in run 016's final layout.
 
 Drive ``out_ready`` from the rising edge of ``out_clk``. It may change from that edge on and must settle
 within 8.5 ns, and the chip takes it on the next rising edge of ``out_clk``.
@@ -123,7 +148,7 @@ SPI
 SPI runs in mode 0 at up to 20 MHz, as the interface document describes. The chip takes ``spi_csn`` and
 ``spi_mosi`` on the rising edge of ``spi_sclk``, and its budget lets them settle up to 20 ns after the
 previous rising edge. At 20 MHz a master that changes ``spi_mosi`` on the falling edge delivers it 25 ns after
-the rising edge plus its own delay, which is later than that budget. Run 014's 26.829 ns of setup slack on
+the rising edge plus its own delay, which is later than that budget. Run 016's 26.587 ns of setup slack on
 these inputs at slow covers that case, but no constraint holds it. ``spi_miso`` changes just after each rising
 edge and is valid within 30 ns, which leaves your master 20 ns before the next rising edge. Keep ``spi_csn``
 high for at least 100 ns between transfers.
@@ -138,14 +163,18 @@ Power
      - figure
      - from
    * - workload (all four lines at full rate and retransmitting, output saturated), typical corner
-     - 102.29 mW, of which 15.04 mW in the pad cells
-     - sign-off power check, run 014
+     - 105.16 mW, of which 15.04 mW in the pad cells
+     - sign-off power check, run 016
    * - memory BIST against the workload, final netlist, typical corner
-     - 94.86 mW against 108.82 mW (ratio 0.872)
-     - ``make bist-power``, run 014
+     - 97.49 mW against 111.65 mW (ratio 0.873)
+     - ``make bist-power``, run 016
    * - static IR drop at the workload's power
-     - 0.59% on VDD, 0.52% on VSS
-     - ``make em-check``, run 014
+     - 0.65% on VDD, 0.48% on VSS (7.84 mV and 5.80 mV)
+     - ``make em-check``, run 016
+   * - supply current density at 1.25 times the workload's current
+     - 0.503 mA/um on a VDD Metal1 rail, 83.9% of the check's limit (60% of the LEF's), and every wire and
+       via within it
+     - ``make em-check``, run 016
 
 The two workload figures differ because each check takes its activity from its own simulation of the
 workload. Neither includes ``wf_ana``, whose views state no power, and the IR drop of IOVDD and IOVSS was not
@@ -162,7 +191,7 @@ input on ``phy_data[i]`` and shows its end on ``out_data[i]``. The order of the 
 recorded by the flow with each netlist (``build/flow/place/scan_chains.txt``), and the lengths follow from
 the flop count.
 
-.. list-table:: Chains in run 014
+.. list-table:: Chains in run 016
    :header-rows: 1
 
    * - chains
@@ -196,10 +225,15 @@ inputs only while ``scan_en`` is high, and in operation that flop's scan input s
 front of ``out_data[7:0]`` are switched by ``scan_en`` alone, whatever ``test_mode`` holds, so keep
 ``scan_en`` low in operation. Clock gates take ``scan_en`` as their test enable.
 
-Run 014's sign-off met the shift-mode port budgets at slow and fast, with a smallest margin of 0.189 ns of
-hold on paths from the scan inputs at fast. The scan shift simulation of run 014's final netlist passed (1,883
-bits through the 8 chains). No timing mode covers capture (``test_mode`` high, ``scan_en`` low), and the
-project has no test patterns.
+Run 016's sign-off meets the shift-mode port budgets at every corner, with a smallest margin of 0.115 ns of
+hold on paths from the scan inputs at fast. Inside the chip, shift mode misses hold at 39 flops of the PHY
+crossing at slow (worst -0.412 ns), 12 of them on the scan path itself (worst -0.171 ns). At fast 5 scan-path
+flops of the crossing miss by up to 0.145 ns. A crossing register is also clocked 2.58 ns after the mean of
+``clk_core``'s port registers at slow, against a limit of 1.2 ns. A chain through those flops may therefore
+shift wrongly on silicon. The scan shift simulation of run 016's final netlist passed (1,883 bits through the
+8 chains), but it gives the flops 0.1 ns from clock to output and no other delay, so it cannot show these
+misses. No timing mode covers capture (``test_mode`` high, ``scan_en`` low), and the project has no test
+patterns.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -226,17 +260,18 @@ BIST runs March C- on the 12 SRAMs one at a time, line 0 to 3 and in each line `
 The fail flag of an SRAM is bit 16 + 3 x line + k, with k = 0 for ``u_rbuf.u_ram0``, 1 for ``u_rbuf.u_ram1``
 and 2 for ``u_ffifo.u_ram``. The flags are cleared when BIST starts again.
 
-BIST takes about 61,000 ``clk_core`` cycles, 0.52 ms at 117.5 MHz. In the BIST run of run 014's sign-off
-bench, ``BIST_STATUS`` still read busy 504.8 us after the start and read done at 557.7 us, with reads 52.9 us
-apart. The BIST run of the bench also passed on the synthesized and the final netlists of run 014.
+BIST takes about 61,000 ``clk_core`` cycles, 0.52 ms at 117.5 MHz. In the BIST run of run 016's sign-off
+bench, ``BIST_STATUS`` still read busy 450 us after the start, and read back to back from then on it read
+done at 529.0 us. The BIST run of the bench also passed on the synthesized and the final netlists of run 016.
 
 BIST first lets the scheduler finish a frame whose first word has been transferred, and waits as long as
 ``out_ready`` stays low in that frame, so keep ``out_ready`` high after the start. A first word that still
 waits is withdrawn. BIST then holds the PHY side, the four lines and the scheduler in reset. PHY words are
 dropped and counted in ``PHY_DROPPED``, line status and counter registers read 0xFFFF_FFFF, a second start is
 ignored, and writes to ``RESET_CONTROL`` reach the units only when BIST ends. Every stored DTU and frame is
-lost, and the lines hunt again afterwards. A failing SRAM cannot be produced in simulation, so the fail flags
-have only been seen clear.
+lost, and the lines hunt again afterwards. A failing SRAM cannot be produced from the pins. The bench's
+``bist_stuck`` run holds data bit 37 of line 2's ``u_rbuf.u_ram1`` at 1 in the SRAM's model, and in run 016
+``BIST_STATUS`` then read 0x0080_0002 (done, with bit 23 the only fail flag). A restart cleared the result.
 
 Analog view
 -----------
@@ -276,8 +311,9 @@ synchronises ``temp_valid`` in two flops and takes ``temp_code`` behind it, so `
 value while ``temp_valid`` is high. The controls come from ``ANA_CONTROL`` and change in operation only when
 it is written. In scan test its flops are part of the chains, so the controls change with the shift clock.
 
-The tables below give the same block in chip coordinates. The die shrinks in the next run, so take
-coordinates only from these generated tables, which ``make pinout`` writes again from each final database.
+The tables below give the same block in chip coordinates, from run 016's final database. The die has changed
+between runs (run 016's is 3,192 um square, run 014's was 3,248 um), so take coordinates only from these
+generated tables, which ``make pinout`` writes again from each final database.
 
 .. include:: analog_notch.rst
 
@@ -320,9 +356,9 @@ the committed views differ from what the script writes.
      - ``build/flow/gds/wf_ana.gds``, not committed
      - outline on the boundary layer, pins as metal, pin shapes and labels, and fill
 
-The layout holds pins, outline and fill only, with no devices. Run 014's sign-off LVS therefore took
-``wf_ana`` as a black box ("no transistors drawn"), while its DRC checked inside the block and passed, density
-rules included.
+The layout holds pins, outline and fill only, with no devices. Run 016's sign-off LVS therefore took
+``wf_ana`` as a black box ("no transistors drawn") and passed, while its DRC checked inside the block and
+passed, density rules included.
 
 Delivery for the chip's LVS and DRC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,4 +394,52 @@ committed.
 Open items
 ----------
 
-The README lists what is still open, with the figures of run 014.
+The design is not signed off. The table gives the items that run 016 leaves open in ``signoff/pending``. The
+README gives the wider status, with the work toward closing them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure in run 016
+     - cause
+   * - hold inside the PHY crossing ``u_phy_cdc``
+     - -0.412 ns at slow (39 endpoints, 6.27 ns in all), -0.215 ns at typical, -0.145 ns at fast, in function,
+       BIST and shift mode
+     - The crossing's FIFO entries were placed split between the first two line channels, so ``clk_phy``
+       spreads over 2.29 ns at slow. Every SRAM input meets hold.
+   * - removal at the crossing's entry registers
+     - -0.124 ns at fast (7 endpoints), -0.104 ns at typical (5)
+     - The reset from the PHY-side synchroniser meets the same ``clk_phy`` spread.
+   * - setup at slow, function and BIST mode
+     - -0.187 ns on 19 endpoints, 16 in ``u_line2.u_delin`` from ``cw_word[5]`` and 3 in ``u_line3.u_rbuf``
+     - Global route was already short by 0.167 ns at one endpoint, and the repair at slow on the routed
+       layout (the ECO's slow session) was left out.
+   * - output hold at ``out_data[9]``
+     - -0.065 ns at fast
+     - The ECO's fast session puts a delay cell there, but its result is not in the final layout, because its
+       antenna repair left clock trunks open.
+   * - slew on logic pins
+     - 34 pins over their limit at slow, worst ``_49948_/A2`` at 2.993 ns against 2.507 ns
+     - Some logic nets have up to 1.9 times the capacitance that global route estimated, and the ECO's slow
+       session was left out.
+   * - capacitance on logic outputs
+     - 23 pins over at slow, 12 at typical, 7 at fast, worst ``_49944_/X`` at 468.3 fF against 300 fF
+     - The same logic nets.
+   * - antenna
+     - ``net6555`` on Metal3 at ``u_line2.u_delin.token_data[15]``, ratio 522.57 against 200
+     - The routing stage's two repair rounds left it. The ECO's rounds cleared it, but are not in the final
+       layout.
+   * - clock pin slew
+     - 72 pins over 150 ps at typical, 70 of them in the crossing, worst 497 ps at
+       ``u_phy_cdc.g_entry[14].word[7]``
+     - The crossing's gated clock trees span two line channels.
+   * - clock port skew
+     - ``clk_phy`` port registers up to 0.959 ns from their mean at slow (limit 0.5 ns), and in shift mode a
+       crossing register on ``clk_core`` 2.58 ns from the mean (limit 1.2 ns)
+     - The same placement of the crossing.
+   * - clock tree targets (``make clock-check``)
+     - ``clk_phy`` insertion 4.086 ns at slow against 3.5 ns, SRAM clock pins spread over 0.270 ns against
+       0.15 ns
+     - The PHY crossing, and the route of the second middle buffer of the SRAM tree around the channel mouths.
+       The SRAM lead of 1.235 ns and the ``clk_core`` insertion of 3.381 ns meet their targets.

@@ -13,3 +13,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 012-scan-en-buffered,fd77723,grt (flow's own estimates),-0.567,-7.111,-0.126,0,,3639267,
 013-new-machine,d13c997,final (sign-off read constraints edited during the run),-0.255,-0.255,-0.930,0,fail (MxFil.a2 fill size),3639463,
 014-scan-in-gates,0d309b4,final (full sign-off),0.325,0,-0.165,0,0 (clean),3731461,
+015-outline,9846d52,grt (stopped: OpenROAD crashed in remove_buffers after global route; figures at placement),-0.247,-2.586,,0,,,
+016-closure,2b2f826,final (full sign-off; routed database without the ECO),-0.187,-1.881,-0.412,0,0 (clean),3737550,
+017-phy-fence,not landed (PHY crossing fence on run 016 floorplan),route (stopped in the first antenna round; setup and hold met at slow at global route),,,,0,,,

@@ -24,14 +24,15 @@ write_db $build_dir/route/first.odb
 # stopped with DPL-0036 when they stayed), so each round takes them out, places the diodes, fills the rows
 # again and routes the changed nets. A round took 39 minutes on 4 threads on the routed layout of run 010
 # (17 nets to 4). In run 012 one round on 12 threads took 17 minutes and left 20 of 217 nets, with ratios
-# up to 249.9 at sign-off, so a second round is run.
+# up to 249.9 at sign-off, so a second round is run. Run 016 left one net at a ratio of 522.57 after the
+# second round, so up to three rounds run; a round runs only while nets break the rule.
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Diodes may go on the clock trunks too, which the repair stages marked dont-touch (ODB-0373 on a trunk
 # net when this was tried on run 010's routed layout). The pad nets keep their mark: they have no wires.
 foreach net [$block getNets] {
     if {[$net isDoNotTouch] && [$net getNonDefaultRule] ne "NULL"} { $net setDoNotTouch 0 }
 }
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $build_dir/reports/drt_antenna_$round.rpt]
     puts "drt: antenna check $round: $violations"
     if {!$violations} break

@@ -76,6 +76,42 @@ $divider setLocation $divider_x [[$nearest getBBox] yMin]
 $divider setPlacementStatus FIRM
 puts "place: divider [$divider getName] at [ord::dbu_to_microns $divider_x] [ord::dbu_to_microns [[$nearest getBBox] yMin]]"
 
+# Keep the PHY crossing's FIFO entries together
+# On the 53% outline the placer split the 16 entries between the first two line channels, next to the PHY
+# pads: in run 016 an entry's 20 registers spread over 700 um (y 635 to 1,353 um), their gated clock pins
+# reached up to 0.70 ns of slew at typical on global-route parasitics, and clk_phy's latest register stood at
+# 4.09 ns at slow on the extracted layout. A fence east of the reorder column, centred between the two
+# channels' SRAMs, holds every entry. The global placer counts 61,334 um2 of fixed area in any region on
+# this floorplan whatever its size or place (GPL-0017 in its log; no cell or blockage lies there at the
+# power grid stage), and diverged (GPL-0305) or stopped (GPL-0301) with fences of 192 and 271 um sides.
+# The fence's area is therefore the entries' area at the placement density plus one and a half times that
+# fixed area: about 359 um sides.
+set entry_cells {}
+set entry_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match {u_core.u_phy_cdc.g_entry\[*} [string map {\\ {}} [$inst getName]]]} {
+        lappend entry_cells $inst
+        set master [$inst getMaster]
+        set entry_area [expr {$entry_area + ([$master getWidth] + 2 * $site_dbu) * [$master getHeight]}]
+    }
+}
+if {[llength $entry_cells] == 0} { error "place: no PHY crossing entries found" }
+set fence_side [expr {int(sqrt($entry_area / 0.60 + [ord::microns_to_dbu 1.0] * [ord::microns_to_dbu 61334.0] * 1.5))}]
+set lower_ram [[$block findInst u_core.u_line0.u_rbuf.u_ram0.u_macro] getBBox]
+set upper_ram [[$block findInst u_core.u_line1.u_rbuf.u_ram1.u_macro] getBBox]
+set fence_x0 [expr {[$lower_ram xMax] + [ord::microns_to_dbu $macro_halo]}]
+set fence_x1 [expr {$fence_x0 + $fence_side}]
+set fence_y0 [expr {([$lower_ram yMax] + [$upper_ram yMin]) / 2 - $fence_side / 2}]
+set fence_y1 [expr {$fence_y0 + $fence_side}]
+set fence [odb::dbRegion_create $block phy_cdc_entries]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence $fence_x0 $fence_y0 $fence_x1 $fence_y1
+set fence_group [odb::dbGroup_create $fence phy_cdc_entries]
+foreach inst $entry_cells { $fence_group addInst $inst }
+puts [format "place: %d PHY crossing entry cells (%.0f um2 with padding) fenced in %.0f x %.0f um at %.0f %.0f um" \
+    [llength $entry_cells] [expr {$entry_area / 1e6}] [ord::dbu_to_microns $fence_side] [ord::dbu_to_microns $fence_side] \
+    [ord::dbu_to_microns $fence_x0] [ord::dbu_to_microns $fence_y0]]
+
 # Global placement
 # Placement is not timing-driven: its virtual rebuffering stopped OpenROAD on an OpenSTA assertion in
 # RequiredCmp::requiredsSave on this design, and repair after placement closes the same paths.

@@ -134,7 +134,7 @@ $(BUILD)/hold/windflower.odb: $(BUILD)/hold/inputs.sha
 hold: $(BUILD)/hold/windflower.odb
 
 # Global routing: setup repair at slow, hold repair at fast and typical, then setup again and filler cells
-$(BUILD)/grt/inputs.sha: FORCE $(BUILD)/hold/windflower.odb flow/grt.tcl flow/rebuffer_chains.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
+$(BUILD)/grt/inputs.sha: FORCE $(BUILD)/hold/windflower.odb flow/grt.tcl flow/layers.tcl flow/rebuffer_chains.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
 		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp)
 
@@ -152,7 +152,7 @@ $(BUILD)/grt/windflower.odb: $(BUILD)/grt/inputs.sha
 grt: $(BUILD)/grt/windflower.odb
 
 # Detailed routing
-$(BUILD)/route/inputs.sha: FORCE $(BUILD)/grt/windflower.odb flow/drt.tcl flow/settings.tcl
+$(BUILD)/route/inputs.sha: FORCE $(BUILD)/grt/windflower.odb flow/drt.tcl flow/layers.tcl flow/settings.tcl
 	$(call stamp)
 
 $(BUILD)/route/windflower.odb: $(BUILD)/route/inputs.sha
@@ -161,17 +161,30 @@ $(BUILD)/route/windflower.odb: $(BUILD)/route/inputs.sha
 
 route: $(BUILD)/route/windflower.odb
 
-# Timing ECO on the routed database: hold at the fast corner, on parasitics extracted in a session of their own
-# ECO=1 runs it; it is left out by default. On run 016's routed layout it repaired hold at fast to -0.037 ns
-# and cleared the antenna nets, but left seven clock trunks (core_clk_core and the SRAM branch's west side)
-# with open routes, which sign-off's parasitics check found in both versions that were run. ECO_SLOW=1 adds
-# a session at the slow corner for setup, slew and capacitance: in run 016 its slew repair left fanout
-# buffers driving up to 0.64 pF with 4 ns of slew after legalization, and setup fell to -4.06 ns.
-ECO ?= 0
+# Timing ECO on the routed database: hold at the fast corner, on parasitics extracted in a session of their own,
+# then antenna repair in a session of its own. It runs by default (ECO=0 leaves it out). In run 016 its
+# antenna rounds ran in the session that had run the incremental global router, and the clock trunks that got
+# diodes were left open; with the rounds in their own session and the stages' routing layers, the ECO on run
+# 016's routed layout repaired hold at fast and every antenna net, and sign-off's parasitics check passed
+# (run 016, ECO of this version). ECO_SLOW=1 adds a session at the slow corner for setup, slew and
+# capacitance: in run 016 its slew repair left fanout buffers driving up to 0.64 pF with 4 ns of slew after
+# legalization, and setup fell to -4.06 ns.
+ECO ?= 1
 ECO_SLOW ?= 0
-$(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/windflower.odb flow/eco.tcl flow/extract.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
-		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
+$(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/windflower.odb flow/eco.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/layers.tcl \
+		flow/extract.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp,$(ECO) $(ECO_SLOW))
+
+# One corner's ECO: extraction, repair and routing, then antenna repair in a session of its own
+# $(1) corner, $(2) input database, $(3) output database, all under the build folder
+define eco_session
+	EXTRACT_INPUT=$(2) EXTRACT_OUTPUT=eco/in_$(1) \
+		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_$(1).log && \
+	FLOW_MODE=func FLOW_CORNER=$(1) ECO_INPUT=$(2) ECO_SPEF=eco/in_$(1) ECO_OUTPUT=eco/func_$(1)_routed.odb \
+		$(call TIME,eco_func_$(1)) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_func_$(1).log && \
+	FLOW_MODE=func FLOW_CORNER=$(1) ECO_INPUT=eco/func_$(1)_routed.odb ECO_OUTPUT=$(3) \
+		$(call TIME,eco_antenna_$(1)) $(OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $(BUILD)/logs/eco_antenna_$(1).log
+endef
 
 $(BUILD)/eco/windflower.odb: $(BUILD)/eco/inputs.sha
 	@mkdir -p $(BUILD)/eco $(BUILD)/reports $(BUILD)/logs
@@ -179,15 +192,9 @@ $(BUILD)/eco/windflower.odb: $(BUILD)/eco/inputs.sha
 		echo "eco: left out (ECO=0), the routed database goes to the final stage unchanged"; \
 		cp $(BUILD)/route/windflower.odb $@; exit 0; \
 	fi; \
-	EXTRACT_INPUT=route/windflower.odb EXTRACT_OUTPUT=eco/route \
-		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_route.log && \
-	FLOW_MODE=func FLOW_CORNER=fast ECO_INPUT=route/windflower.odb ECO_SPEF=eco/route ECO_OUTPUT=eco/func_fast.odb \
-		$(call TIME,eco_func_fast) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_func_fast.log && \
+	$(call eco_session,fast,route/windflower.odb,eco/func_fast.odb) && \
 	if [ "$(ECO_SLOW)" = 0 ]; then cp $(BUILD)/eco/func_fast.odb $@; exit 0; fi; \
-	EXTRACT_INPUT=eco/func_fast.odb EXTRACT_OUTPUT=eco/func_fast \
-		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_fast.log && \
-	FLOW_MODE=func FLOW_CORNER=slow ECO_INPUT=eco/func_fast.odb ECO_SPEF=eco/func_fast ECO_OUTPUT=eco/windflower.odb \
-		$(call TIME,eco_func_slow) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_func_slow.log
+	$(call eco_session,slow,eco/func_fast.odb,eco/windflower.odb)
 
 eco: $(BUILD)/eco/windflower.odb
 

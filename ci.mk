@@ -73,7 +73,7 @@ signoff-run: build/flow/final/windflower.gds
 
 # Everything from the committed files to the GDS, the sign-off run and the project's own checks on its
 # results. Each step runs even where an earlier one fails, and the target fails if any of them does.
-OWN_CHECKS := clock-check em-check bist-power bist-power-bad scan-shift-final reset-x-final
+OWN_CHECKS := check-floorplan clock-check em-check bist-power bist-power-bad scan-shift-final reset-x-final
 signoff:
 	@status=0; failed=""; \
 	for step in gds handoff handoff-check signoff-run $(OWN_CHECKS); do \

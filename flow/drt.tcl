@@ -12,8 +12,8 @@ proc step_done {name} {
     set ::step_start [clock seconds]
 }
 
-# Route in detail on Metal1 to Metal5
-set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+# Route in detail on Metal2 to Metal5
+source flow/layers.tcl
 detailed_route -droute_end_iter 64 \
     -output_drc $build_dir/reports/drt_violations.rpt -verbose 1
 step_done "detailed route"

@@ -7,6 +7,7 @@ set_thread_count 12
 
 source flow/corner.tcl
 read_db $build_dir/$::env(ECO_INPUT)
+source flow/layers.tcl
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source flow/rc.tcl
@@ -79,46 +80,7 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_signature $net]
 }
 
-# Detailed routing of the touched nets
-# Should the router still stop with DRT-1010 on a non-orthogonal wire piece, which an extraction in this
-# session would leave at patched pins, or with DRT-0206 on a net whose wires it reads as broken, that net
-# loses its wiring and the route runs again. DRT-0206 came in run 016's slow session on the trunks that the
-# fast session had routed again with antenna diodes (core_clk_core, clk_core_sram_west_mid_*_out), and
-# then every trunk is routed again.
-proc route_touched {} {
-    global build_dir block
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        set log $build_dir/logs/eco_route_attempt.log
-        set command [list detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_violations.rpt -verbose 1]
-        if {![catch {tee -file $log $command} message]} {
-            return
-        }
-        set channel [open $log]
-        set text [read $channel]
-        close $channel
-        set nets {}
-        foreach {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {
-            lappend nets $name
-        }
-        # The router prints the broken nets outside its log, so every trunk is routed again
-        if {[regexp {DRT-0206} $text]} {
-            foreach net [$block getNets] {
-                if {[$net getNonDefaultRule] ne "NULL"} { lappend nets [$net getName] }
-            }
-        }
-        set nets [lsort -unique $nets]
-        if {[llength $nets] == 0} { error "eco: detailed route failed: $message" }
-        foreach name $nets {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-            if {$net eq "NULL"} { error "eco: no net $name to route again" }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-        puts "eco: route attempt $attempt stopped on the wires of [llength $nets] nets ([join $nets {, }]), routing them again"
-    }
-    error "eco: detailed route still fails after 4 attempts"
-}
+source flow/eco_route.tcl
 
 # Repair on the extracted layout
 remove_fillers
@@ -194,46 +156,11 @@ global_connect
 route_touched
 step_done "reroute"
 
-# Repair antennas on the routed nets
-# The filler cells come out first, so that the diodes find room, and go back before each route. The trunks
-# lose their dont-touch mark first, since diodes may go on them too (ODB-0373 on core_clk_core otherwise).
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch] && [$net getNonDefaultRule] ne "NULL"} { $net setDoNotTouch 0 }
-}
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file $build_dir/reports/eco_${flow_scene}_antenna_$round.rpt]
-    puts "eco: antenna round $round, $violations violating nets"
-    if {$violations == 0} break
-    remove_fillers
-    set before {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} { dict set before [$net getName] [net_signature $net] }
-    }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-
-    # Route every net that got a diode again from scratch
-    # Routed incrementally onto their old wires, the trunks that got diodes in run 016's ECO were left open
-    # (sign-off's parasitics check found 7 nets, core_clk_core among them, with partial parasitics).
-    set diode_nets 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || ([dict exists $before [$net getName]] && [dict get $before [$net getName]] eq [net_signature $net])} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        incr diode_nets
-    }
-    puts "eco: $diode_nets nets with new diodes to route again"
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    route_touched
-}
-if {$violations != 0} { puts "eco: $violations nets still break the antenna rule" }
+# Antennas are repaired in a session of their own (flow/eco_antenna.tcl)
+# In run 016 the nets that got diodes in this session's antenna rounds were left open (core_clk_core, the
+# SRAM branch's west chain and middle nets: no or partial parasitics at sign-off), both when routed onto
+# their old wires and when routed from scratch. This session has run the incremental global router; the
+# routing stage, whose antenna rounds leave no open net, has not, and its rounds read only the detailed
+# wires. The antenna rounds therefore run from the written database, as in the routing stage.
 global_connect
-step_done "antenna repair"
-
-# Write the database, then time the result again
 write_db $build_dir/$::env(ECO_OUTPUT)
-source flow/spef.tcl
-write_corner_spefs $build_dir/eco/${flow_scene}_out
-read_spef $build_dir/eco/${flow_scene}_out_$flow_corner.spef
-set report_stage eco_out
-source flow/timing_report.tcl

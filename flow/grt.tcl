@@ -37,12 +37,7 @@ if {$grt_step eq "finish"} {
 }
 
 # Route globally
-# Metal2 is reduced most because the cell pins crowd it, and Metal3 less, which keeps detailed routing short.
-set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source flow/layers.tcl
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/grt_congestion_$grt_step.rpt -verbose
 estimate_parasitics -global_routing
 step_done "global route"

@@ -90,9 +90,9 @@ if {$split_ties} {
     repair_tie_fanout -separation 2 $stdcell_lib/sg13g2_tiehi/L_HI
     repair_tie_fanout -separation 2 $stdcell_lib/sg13g2_tielo/L_LO
 }
-if {$flow_corner eq "slow" && $electrical > 0} {
-    repair_design -slew_margin 10 -cap_margin 10
-}
+# Leave slew and capacitance to the earlier stages
+# repair_design here left fanout buffers driving up to 0.64 pF after legalization in run 016 (setup -4.06 ns
+# at slow); without it the session met setup on the same layout.
 if {$flow_corner eq "slow" && $setup_slack < 0.0} {
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
 }

@@ -91,12 +91,20 @@ Result on run 016's routed layout (logs of the two sessions; sign-off excerpt ru
   Setup is unchanged at -0.187 ns (the fast session does not repair setup). Electrical and clocks are
   unchanged.
 
-The ECO runs by default from commit 0cd48e6 (ECO=0 leaves it out). The slow session stays opt-in (ECO_SLOW=1)
-for the reason in run 016's record.
+The ECO runs by default from commit 0cd48e6 (ECO=0 leaves it out).
+
+The slow session was then run after the fast one on the same layout, without its slew and capacitance repair
+(``repair_design``), whose buffers had broken setup in run 016. It repaired setup and hold at slow and routed
+205 nets again (877 s on 4 threads), and its antenna session cleared one net (1,555 s). Sign-off on the
+result: setup met at every corner (+0.013 ns at slow), parasitics 3 of 3, and hold misses only in shift mode
+(-0.009 ns at typical, -0.026 ns at fast, at one scan input of the PHY crossing). Electrical is unchanged
+(36 slew and 22 capacitance misses at slow). The slow session now leaves ``repair_design`` out and stays
+opt-in (ECO_SLOW=1), since no full run has been made with it.
 
 Not done
 --------
 
 Run 018's fenced placement was not routed or signed off; run 019 is the whole flow with both changes. The
-sign-off run of the ECO on run 016's layout covered only the parasitics, antenna, slack, electrical and clocks
-groups.
+sign-off runs of the ECO on run 016's layout covered only the parasitics, antenna, slack, electrical and
+clocks groups. The slow session ran while run 019 routed, so its run times are not comparable with the
+stages'.

@@ -2,29 +2,30 @@ Windflower-DTU release 1.0
 ==========================
 
 Release 1.0 is the first hand-off of Windflower-DTU on the 53% outline: a 3,192 um square die with 92 pads,
-46,389 cells at synthesis and 12 SRAMs in IHP SG13G2, at 117.5 MHz. Its layout is run 016's, and it is
-**not signed off**. The release run's verdict was SIGNOFF FAIL, and the misses that keep it open are listed
-below and in ``signoff/pending``.
+46,285 cells at synthesis (buffers and ties aside) and 12 SRAMs in IHP SG13G2, at 117.5 MHz. Its layout is
+that of run 019, the release run (``make signoff`` from a clean checkout of commit 0cd48e6), and it is **not
+signed off**. The misses that keep it open are listed below and in ``signoff/pending``.
 
 What the run met
 ----------------
 
-Run 016's sign-off passed the function checks (design, bench, coverage, mutants, gate-level bench, rtl and
-equivalence), the crossings, the constraints (sdc, exceptions, constrained), placement, routing, the power
-grid, IR drop and power, DRC and LVS. The project's own checks passed the scan shift through all 8 chains of the
-final netlist (1,883 bits), the four-state reset simulation, the BIST power check (97.49 mW against the
-workload's 111.65 mW) and its bad case, the supply EM check (worst rail at 83.9% of its limit at 1.25 times
-peak) and the hand-off read-back. The die is within the goal of 10,190,000 um2 (10,188,864 um2).
+Run 019's sign-off passed 25 checks: the function checks (design, bench, coverage, mutants, gate-level bench,
+rtl and equivalence), the crossings, the constraints (sdc, exceptions, constrained), placement, routing,
+parasitics, the power grid, IR drop and power, DRC, LVS and the die area goal. Hold and removal are met in
+every mode and corner, output ports included, and no net breaks the antenna rule. The project's own checks
+passed the floorplan check (53.0% at the floorplan), the supply EM check (worst rail at 83.0% of its limit at
+1.25 times peak), OWN_CHECKS_MET and the hand-off read-back.
 
 What is open
 ------------
 
-- Hold and removal inside the PHY crossing at every corner, its clock pin slew (up to 497 ps at typical)
-  and port skew, and ``clk_phy``'s insertion of 4.086 ns at slow: the crossing's FIFO entries were placed
-  split between two line channels.
-- Setup at slow in ``u_line2.u_delin`` (-0.187 ns), output hold at ``out_data[9]`` at fast (-0.065 ns),
-  34 slew and 23 capacitance misses at slow, one antenna net, and the SRAM clock spread of 0.270 ns against
-  the clock check's 0.15 ns.
+- Setup at slow on two PHY data inputs (-0.155 ns), where hold repair stacked delay cells.
+- 13 capacitance misses at slow on logic nets, worst 392.1 fF against 300 fF.
+- 2 clock pins over 150 ps at typical (248.2 ps), the ``clk_phy`` port skew (0.640 ns against 0.5 ns) and
+  the out_clk divider's port skew in shift mode (1.304 ns against 1.2 ns).
+- The clock check's ``clk_core`` insertion (3.935 ns against 3.5 ns) and SRAM clock spread (0.222 ns against
+  0.15 ns).
+
 The README gives each with its cause and what has been tried.
 
 Hand-off views

@@ -16,3 +16,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 015-outline,9846d52,grt (stopped: OpenROAD crashed in remove_buffers after global route; figures at placement),-0.247,-2.586,,0,,,
 016-closure,2b2f826,final (full sign-off; routed database without the ECO),-0.187,-1.881,-0.412,0,0 (clean),3737550,
 017-phy-fence,not landed (PHY crossing fence on run 016 floorplan),route (stopped in the first antenna round; setup and hold met at slow at global route),,,,0,,,
+018-fence-and-eco,555f3a6 (fence) and 0cd48e6 (ECO),grt (fenced placement; setup and hold met at slow) and the ECO on run 016's routed layout (partial sign-off),,,,0,,,
+019-release,0cd48e6,final (release run: make signoff from a clean checkout; full sign-off),-0.155,-0.256,0.034,0,0 (clean),3729555,46285

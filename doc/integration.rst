@@ -6,8 +6,10 @@ temperature sensor and bandgap (``wf_ana``) sit in the notch at the lower right 
 what you need to put the chip on a board, bring it up and test it, and what the analog group needs to finish
 ``wf_ana``. The pins, registers and port budgets are in the Windflower-DTU interface document, and each pad's
 number, place and bond pad are in the Windflower-DTU pinout, which ``make pinout`` generates from the final
-database. Measured figures are those of run 016, the last full sign-off run, on its final layout with a die
-of 3,192 um square. The design is not signed off, and the section Open items lists what run 016 misses.
+database. Measured figures are those of run 019, the release's full sign-off run from a clean checkout of
+commit 0cd48e6, on its final layout with a die of 3,192 um square. A figure that run 019 did not measure
+names the older run that did. The design is not signed off, and the section Open items lists what run 019
+misses.
 
 Supplies and pads
 -----------------
@@ -70,13 +72,16 @@ Clocks
 ``clk_core``, ``phy_clk`` and ``spi_sclk`` are mutually asynchronous, and the constraints give each a 50%
 duty cycle. In test mode ``phy_clk`` and ``spi_sclk`` are not used, because every flop runs on ``clk_core``.
 
-Run 016 misses the clock targets on the PHY side. The placer split the FIFO entries of the PHY crossing
-``u_phy_cdc`` between the first two line channels, and each entry's gated clock tree spans both. ``clk_phy``
-therefore spreads over 2.29 ns at slow, and its latest register is 4.086 ns from the pad against a target of
-3.5 ns. Its port registers lie up to 0.959 ns from their mean at slow, against 0.5 ns, and 72 clock pins, 70
-of them in the crossing, have more than 150 ps of slew at typical, the worst 497 ps. The SRAM clock pins
-spread over 0.270 ns at slow against 0.15 ns. ``clk_core`` meets its insertion target with 3.381 ns, and every
-SRAM input meets hold.
+The FIFO entries of the PHY crossing ``u_phy_cdc`` are placed in a fence of about 359 um square east of the
+reorder column, between the first two line channels. In run 019 ``clk_phy`` reaches its latest register
+2.779 ns after the pad at slow, within the target of 3.5 ns, and spreads over 1.074 ns. Its port registers
+still lie up to 0.640 ns from their mean at slow (``u_phy_cdc.input_word[15]``), against 0.5 ns, and 11 of the
+21 miss. At typical and fast they meet, with 0.402 ns and 0.263 ns.
+
+``clk_core`` misses its insertion target in run 019. Its latest register (``u_line1.u_rbuf.buffer_data[42]``)
+is clocked 3.935 ns after the pad at slow, against 3.5 ns. The SRAM clock pins lead the registers by
+1.326 ns and spread over 0.222 ns against 0.15 ns. Two clock pins of ``clk_core`` have more than 150 ps of
+slew at typical, the worst 248.2 ps at ``u_line2.u_ffifo.ram_write_data[7]``. Every SRAM input meets hold.
 
 Board loads and timing at the pins
 ----------------------------------
@@ -86,8 +91,8 @@ drives 5 pF. The analog pins get neither. The 5 pF lie above the output pad's Li
 slow corner) but inside its delay tables (10 pF), and the sign-off holds the pads to those tables. Cell and
 wire delays carry 5% on-chip variation, and the analog pads 10%.
 
-The budgets are given in the interface document, section Timing at the pins. Run 016's sign-off meets them
-in function mode with the slacks below, except output hold at ``out_data[9]`` at the fast corner. Each is the
+The budgets are given in the interface document, section Timing at the pins. Run 019's sign-off meets them
+in function mode with the slacks below, except setup at the PHY inputs at the slow corner. Each is the
 smallest slack of an endpoint whose worst path starts or ends at those pins.
 
 .. list-table::
@@ -97,29 +102,35 @@ smallest slack of an endpoint whose worst path starts or ends at those pins.
      - setup slack at slow
      - hold slack at fast
    * - PHY inputs
-     - 0.005 ns
-     - 0.230 ns
+     - -0.155 ns at ``phy_data[4]`` and -0.100 ns at ``phy_data[7]``, a miss
+     - 0.386 ns
    * - ``out_*`` outputs
-     - 3.986 ns
-     - -0.065 ns at ``out_data[9]``, a miss
+     - 3.973 ns
+     - 0.084 ns
    * - ``out_ready``
-     - 0.680 ns
+     - 0.617 ns
      - met, with no figure of its own
    * - ``spi_csn``, ``spi_mosi``
-     - 26.587 ns
-     - 0.459 ns
+     - 26.229 ns
+     - 0.367 ns
    * - ``spi_miso``
-     - 23.414 ns
-     - 1.998 ns
+     - 22.891 ns
+     - 2.137 ns
 
-``spi_csn`` also clears the SPI registers asynchronously, with 26.381 ns of recovery slack at slow and
-0.335 ns of removal slack at fast. The PHY inputs meet setup at slow by only 5 ps, because their path to the
-crossing's input register carries the delay cells that hold repair put there (run 014 had 0.671 ns).
+``spi_csn`` also clears the SPI registers asynchronously, with 25.648 ns of recovery slack at slow and
+0.375 ns of removal slack at fast.
 
-The pins meet their budgets, but the PHY crossing behind them does not meet its own timing in run 016. Hold at
-its FIFO entry registers, mostly on paths from its input register, misses by up to 0.412 ns at slow, 0.215 ns
-at typical and 0.145 ns at fast, and the release of the entries' reset from the PHY-side synchroniser misses
-removal by up to 0.124 ns at fast. Until this is closed, the crossing may store a PHY word wrongly on silicon.
+The PHY inputs miss setup at slow because their path to the crossing's input register carries the delay
+cells that hold repair put there. On ``phy_data[4]`` the path from the pin takes 6.4 ns at slow through seven
+``sg13g2_dlygate4sd3_1`` cells and three buffers. Five of the delay cells come from the hold repair of global
+route at fast and typical, and two from the shift-mode hold repair of the placement stage. The ECO's slow
+session, which would repair setup on the routed layout, is left out of the flow. Run 016 met this setup by
+0.005 ns and run 014 by 0.671 ns. Until this is closed, ``phy_data[4]`` and ``phy_data[7]`` are
+taken correctly at the slow corner only if they settle 0.155 ns earlier than the input budget allows.
+
+Behind the pins, the PHY crossing meets hold and removal in run 019 at every corner and in every mode. Its
+smallest hold slack in function mode is 0.123 ns at fast, and the release of the entries' reset from the
+PHY-side synchroniser meets removal by 0.258 ns at fast.
 
 Output port
 ~~~~~~~~~~~
@@ -132,12 +143,12 @@ in the 17.02 ns period) and hold until the edge (minimum output delay 0). Becaus
 0, the chip gives your receiver no hold time beyond the margin in the table above. Use a receiver whose hold
 time is 0 or less, and keep the ``out_clk`` trace no longer than the data traces.
 
-In run 016 that margin is negative. At the fast corner ``out_data[9]`` changes 2.758 ns after the edge of
-``clk_core`` and ``out_clk`` rises 2.811 ns after it, both at the pins. The bit therefore changes about
-0.05 ns before the ``out_clk`` edge on which your receiver takes its previous value, and the hold check
-misses by 0.065 ns. The other outputs meet hold at fast, but ``out_eof`` by only 0.003 ns. At typical and
-slow every output meets, by at least 0.043 ns. The repair, a delay cell in front of the ``out_data[9]`` pad,
-is not in run 016's final layout.
+In run 019 that margin is smallest at the fast corner, at ``out_data[0]``. There the bit changes 2.905 ns
+after the edge of ``clk_core`` and ``out_clk`` rises 2.810 ns after it, both at the pins, so the bit holds
+for about 0.1 ns after the ``out_clk`` edge. After the hold uncertainty and the clock reconvergence pessimism credit, 0.084 ns
+of that remains. At typical every
+output meets hold by at least 0.275 ns, and at slow by at least 0.702 ns. The ECO's fast session put one
+delay cell in front of the ``out_data[28]`` pad, whose hold missed by 0.026 ns at fast on the routed layout.
 
 Drive ``out_ready`` from the rising edge of ``out_clk``. It may change from that edge on and must settle
 within 8.5 ns, and the chip takes it on the next rising edge of ``out_clk``.
@@ -148,7 +159,7 @@ SPI
 SPI runs in mode 0 at up to 20 MHz, as the interface document describes. The chip takes ``spi_csn`` and
 ``spi_mosi`` on the rising edge of ``spi_sclk``, and its budget lets them settle up to 20 ns after the
 previous rising edge. At 20 MHz a master that changes ``spi_mosi`` on the falling edge delivers it 25 ns after
-the rising edge plus its own delay, which is later than that budget. Run 016's 26.587 ns of setup slack on
+the rising edge plus its own delay, which is later than that budget. Run 019's 26.229 ns of setup slack on
 these inputs at slow covers that case, but no constraint holds it. ``spi_miso`` changes just after each rising
 edge and is valid within 30 ns, which leaves your master 20 ns before the next rising edge. Keep ``spi_csn``
 high for at least 100 ns between transfers.

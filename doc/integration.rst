@@ -174,18 +174,18 @@ Power
      - figure
      - from
    * - workload (all four lines at full rate and retransmitting, output saturated), typical corner
-     - 105.16 mW, of which 15.04 mW in the pad cells
-     - sign-off power check, run 016
+     - 103.57 mW, of which 15.05 mW in the pad cells
+     - sign-off power check, run 019
    * - memory BIST against the workload, final netlist, typical corner
      - 97.49 mW against 111.65 mW (ratio 0.873)
      - ``make bist-power``, run 016
    * - static IR drop at the workload's power
-     - 0.65% on VDD, 0.48% on VSS (7.84 mV and 5.80 mV)
-     - ``make em-check``, run 016
+     - 0.67% on VDD, 0.48% on VSS (8.07 mV and 5.70 mV)
+     - ``make em-check``, run 019
    * - supply current density at 1.25 times the workload's current
-     - 0.503 mA/um on a VDD Metal1 rail, 83.9% of the check's limit (60% of the LEF's), and every wire and
+     - 0.498 mA/um on a VDD Metal1 rail, 83.0% of the check's limit (60% of the LEF's), and every wire and
        via within it
-     - ``make em-check``, run 016
+     - ``make em-check``, run 019
 
 The two workload figures differ because each check takes its activity from its own simulation of the
 workload. Neither includes ``wf_ana``, whose views state no power, and the IR drop of IOVDD and IOVSS was not
@@ -202,7 +202,7 @@ input on ``phy_data[i]`` and shows its end on ``out_data[i]``. The order of the 
 recorded by the flow with each netlist (``build/flow/place/scan_chains.txt``), and the lengths follow from
 the flop count.
 
-.. list-table:: Chains in run 016
+.. list-table:: Chains in run 019
    :header-rows: 1
 
    * - chains
@@ -236,14 +236,13 @@ inputs only while ``scan_en`` is high, and in operation that flop's scan input s
 front of ``out_data[7:0]`` are switched by ``scan_en`` alone, whatever ``test_mode`` holds, so keep
 ``scan_en`` low in operation. Clock gates take ``scan_en`` as their test enable.
 
-Run 016's sign-off meets the shift-mode port budgets at every corner, with a smallest margin of 0.115 ns of
-hold on paths from the scan inputs at fast. Inside the chip, shift mode misses hold at 39 flops of the PHY
-crossing at slow (worst -0.412 ns), 12 of them on the scan path itself (worst -0.171 ns). At fast 5 scan-path
-flops of the crossing miss by up to 0.145 ns. A crossing register is also clocked 2.58 ns after the mean of
-``clk_core``'s port registers at slow, against a limit of 1.2 ns. A chain through those flops may therefore
-shift wrongly on silicon. The scan shift simulation of run 016's final netlist passed (1,883 bits through the
-8 chains), but it gives the flops 0.1 ns from clock to output and no other delay, so it cannot show these
-misses. No timing mode covers capture (``test_mode`` high, ``scan_en`` low), and the project has no test
+Run 019's sign-off meets the shift-mode port budgets at every corner, with a smallest margin of 0.089 ns of
+hold on paths from the scan inputs at fast (``phy_data[2]``). Inside the chip every flop meets hold in shift
+mode at every corner, and the scan path through the PHY crossing does so by at least 0.053 ns at fast. The
+``out_clk`` divider register is clocked 1.304 ns before the mean of ``clk_core``'s port registers at slow,
+against a limit of 1.2 ns. The shift-mode output timing still meets at every corner, with at least 2.116 ns
+of hold at ``out_clk``. The scan shift simulation of run 016's final netlist passed (1,883 bits through the 8 chains),
+but it gives the flops 0.1 ns from clock to output and no other delay, so it cannot show timing faults. No timing mode covers capture (``test_mode`` high, ``scan_en`` low), and the project has no test
 patterns.
 
 Memory BIST
@@ -271,9 +270,9 @@ BIST runs March C- on the 12 SRAMs one at a time, line 0 to 3 and in each line `
 The fail flag of an SRAM is bit 16 + 3 x line + k, with k = 0 for ``u_rbuf.u_ram0``, 1 for ``u_rbuf.u_ram1``
 and 2 for ``u_ffifo.u_ram``. The flags are cleared when BIST starts again.
 
-BIST takes about 61,000 ``clk_core`` cycles, 0.52 ms at 117.5 MHz. In the BIST run of run 016's sign-off
+BIST takes about 61,000 ``clk_core`` cycles, 0.52 ms at 117.5 MHz. In the BIST run of run 019's sign-off
 bench, ``BIST_STATUS`` still read busy 450 us after the start, and read back to back from then on it read
-done at 529.0 us. The BIST run of the bench also passed on the synthesized and the final netlists of run 016.
+done at 529.0 us. The BIST run of the bench also passed on the synthesized and the final netlists of run 019.
 
 BIST first lets the scheduler finish a frame whose first word has been transferred, and waits as long as
 ``out_ready`` stays low in that frame, so keep ``out_ready`` high after the start. A first word that still
@@ -281,7 +280,7 @@ waits is withdrawn. BIST then holds the PHY side, the four lines and the schedul
 dropped and counted in ``PHY_DROPPED``, line status and counter registers read 0xFFFF_FFFF, a second start is
 ignored, and writes to ``RESET_CONTROL`` reach the units only when BIST ends. Every stored DTU and frame is
 lost, and the lines hunt again afterwards. A failing SRAM cannot be produced from the pins. The bench's
-``bist_stuck`` run holds data bit 37 of line 2's ``u_rbuf.u_ram1`` at 1 in the SRAM's model, and in run 016
+``bist_stuck`` run holds data bit 37 of line 2's ``u_rbuf.u_ram1`` at 1 in the SRAM's model, and in run 019
 ``BIST_STATUS`` then read 0x0080_0002 (done, with bit 23 the only fail flag). A restart cleared the result.
 
 Analog view
@@ -322,9 +321,10 @@ synchronises ``temp_valid`` in two flops and takes ``temp_code`` behind it, so `
 value while ``temp_valid`` is high. The controls come from ``ANA_CONTROL`` and change in operation only when
 it is written. In scan test its flops are part of the chains, so the controls change with the shift clock.
 
-The tables below give the same block in chip coordinates, from run 016's final database. The die has changed
-between runs (run 016's is 3,192 um square, run 014's was 3,248 um), so take coordinates only from these
-generated tables, which ``make pinout`` writes again from each final database.
+The tables below give the same block in chip coordinates, from run 016's final database. ``make pinout`` was
+not run on run 019's database, whose die (3,192 um square) and core box are the same as run 016's. The die has
+changed between earlier runs (run 014's was 3,248 um), so take coordinates only from these generated tables,
+which ``make pinout`` writes again from each final database.
 
 .. include:: analog_notch.rst
 
@@ -367,7 +367,7 @@ the committed views differ from what the script writes.
      - ``build/flow/gds/wf_ana.gds``, not committed
      - outline on the boundary layer, pins as metal, pin shapes and labels, and fill
 
-The layout holds pins, outline and fill only, with no devices. Run 016's sign-off LVS therefore took
+The layout holds pins, outline and fill only, with no devices. Run 019's sign-off LVS therefore took
 ``wf_ana`` as a black box ("no transistors drawn") and passed, while its DRC checked inside the block and
 passed, density rules included.
 

@@ -405,52 +405,39 @@ committed.
 Open items
 ----------
 
-The design is not signed off. The table gives the items that run 016 leaves open in ``signoff/pending``. The
+The design is not signed off. The table gives the items that run 019 leaves open in ``signoff/pending``. The
 README gives the wider status, with the work toward closing them.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure in run 016
+     - figure in run 019
      - cause
-   * - hold inside the PHY crossing ``u_phy_cdc``
-     - -0.412 ns at slow (39 endpoints, 6.27 ns in all), -0.215 ns at typical, -0.145 ns at fast, in function,
-       BIST and shift mode
-     - The crossing's FIFO entries were placed split between the first two line channels, so ``clk_phy``
-       spreads over 2.29 ns at slow. Every SRAM input meets hold.
-   * - removal at the crossing's entry registers
-     - -0.124 ns at fast (7 endpoints), -0.104 ns at typical (5)
-     - The reset from the PHY-side synchroniser meets the same ``clk_phy`` spread.
    * - setup at slow, function and BIST mode
-     - -0.187 ns on 19 endpoints, 16 in ``u_line2.u_delin`` from ``cw_word[5]`` and 3 in ``u_line3.u_rbuf``
-     - Global route was already short by 0.167 ns at one endpoint, and the repair at slow on the routed
-       layout (the ECO's slow session) was left out.
-   * - output hold at ``out_data[9]``
-     - -0.065 ns at fast
-     - The ECO's fast session puts a delay cell there, but its result is not in the final layout, because its
-       antenna repair left clock trunks open.
-   * - slew on logic pins
-     - 34 pins over their limit at slow, worst ``_49948_/A2`` at 2.993 ns against 2.507 ns
-     - Some logic nets have up to 1.9 times the capacitance that global route estimated, and the ECO's slow
-       session was left out.
+     - -0.155 ns on 2 endpoints, the PHY inputs ``phy_data[4]`` and ``phy_data[7]`` into
+       ``u_phy_cdc.input_word``
+     - Hold repair stacked delay cells on each input. ``phy_data[4]`` has seven ``sg13g2_dlygate4sd3_1``,
+       five from the hold sessions of global route at fast and typical and two from the shift-mode session of
+       the placement stage, and takes 6.4 ns at slow. The ECO's slow session, which repairs setup, is left
+       out.
    * - capacitance on logic outputs
-     - 23 pins over at slow, 12 at typical, 7 at fast, worst ``_49944_/X`` at 468.3 fF against 300 fF
-     - The same logic nets.
-   * - antenna
-     - ``net6555`` on Metal3 at ``u_line2.u_delin.token_data[15]``, ratio 522.57 against 200
-     - The routing stage's two repair rounds left it. The ECO's rounds cleared it, but are not in the final
-       layout.
+     - 13 pins over at slow, 2 at typical, 1 at fast, worst ``_50046_/X`` at 392.1 fF against 300 fF at slow
+     - The worst is an ``sg13g2_mux2_1`` with 4 loads spread over 360 x 360 um in line 2's frame FIFO area.
+       These logic nets have more extracted capacitance than the global-route estimate plus the repair
+       margin of 25%, and the ECO's slow session, which repairs them, is left out.
    * - clock pin slew
-     - 72 pins over 150 ps at typical, 70 of them in the crossing, worst 497 ps at
-       ``u_phy_cdc.g_entry[14].word[7]``
-     - The crossing's gated clock trees span two line channels.
+     - 2 pins over 150 ps at typical, worst 248.2 ps at ``u_line2.u_ffifo.ram_write_data[7]``
+     - A leaf buffer of the ``clk_core`` register tree (``clkbuf_8_253__f``, already an ``sg13g2_buf_16``)
+       drives a long net beside line 2's frame FIFO SRAM.
    * - clock port skew
-     - ``clk_phy`` port registers up to 0.959 ns from their mean at slow (limit 0.5 ns), and in shift mode a
-       crossing register on ``clk_core`` 2.58 ns from the mean (limit 1.2 ns)
-     - The same placement of the crossing.
-   * - clock tree targets (``make clock-check``)
-     - ``clk_phy`` insertion 4.086 ns at slow against 3.5 ns, SRAM clock pins spread over 0.270 ns against
-       0.15 ns
-     - The PHY crossing, and the route of the second middle buffer of the SRAM tree around the channel mouths.
-       The SRAM lead of 1.235 ns and the ``clk_core`` insertion of 3.381 ns meet their targets.
+     - ``clk_phy`` port registers up to 0.640 ns from their mean at slow (limit 0.5 ns, 11 of 21 over), and
+       in shift mode the ``out_clk`` divider register 1.304 ns before the mean of the ``clk_core`` port
+       registers (limit 1.2 ns)
+     - The fence of the PHY crossing brought the ``clk_phy`` figure down from run 016's 0.959 ns, and the
+       cause of the rest was not analysed. The divider's distance from the mean rose with the insertion of
+       ``clk_core``.
+
+The clock check of the project (``make clock-check``) misses two further targets in run 019, as the section
+Clocks gives: the ``clk_core`` insertion of 3.935 ns against 3.5 ns and the SRAM clock spread of 0.222 ns
+against 0.15 ns. They have no row in ``signoff/pending``.

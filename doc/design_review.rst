@@ -58,11 +58,11 @@ First review
      - high
      - The divider flop sits beside the ``out_clk`` pad in the output register group, and data paths are kept
        at least as long as the clock path.
-     - sign-off output setup and hold on ``out_*``: in run 016 (full sign-off run on the final layout of the
-       flow of commit 2b2f826, routed database without the ECO) output setup is met at every corner and output
-       hold misses by 0.065 ns at fast on ``out_data[9]`` alone, which is open; the ECO's fast session puts a
-       delay cell ahead of that pad, and its result is not in the final layout. Run 014 met output hold
-       everywhere
+     - sign-off output setup and hold on ``out_*``: in run 019 (full sign-off run from a clean checkout of
+       commit 0cd48e6, final layout with the ECO) output setup and hold are met at every corner, hold by at
+       least 0.084 ns at fast on ``out_data[0]``. The ECO's fast session put a delay cell ahead of the
+       ``out_data[28]`` pad, which missed hold by 0.026 ns before it. Run 016, without the ECO, had missed by
+       0.065 ns at fast on ``out_data[9]``
    * - R7
      - A codeword of odd length puts a DTU boundary inside a word, and every second DTU is offset by a byte.
      - medium
@@ -78,23 +78,23 @@ First review
      - ``spi_miso`` launched on the falling edge has 4.75 ns where about 7.8 ns are needed at slow.
      - high
      - MISO changes on the rising edge just after the master samples, which leaves 30 ns.
-     - sign-off output timing on ``spi_miso``: in run 016, setup slack 23.414 ns at slow and hold slack
-       1.998 ns at fast
+     - sign-off output timing on ``spi_miso``: in run 019, setup slack 22.891 ns at slow and hold slack
+       2.137 ns at fast
    * - R10
      - The 5 pF board load exceeds every output pad's Liberty capacitance limit at slow.
      - medium
      - The pads' outside pins are listed under ``[[timing.macro_pin]]`` and held to their tables (10 pF).
-     - sign-off electrical check: in run 016 the 42 listed pad pins are held to their tables' range (their slew
-       is not judged, as the check's note says), and none is among the check's misses; it fails for other pins
-       (34 over their slew limit and 23 over their capacitance limit at slow), listed as open
+     - sign-off electrical check: in run 019 the 42 listed pad pins are held to their tables' range (their slew
+       is not judged, as the check's note says), and none is among the check's misses. The check fails for 13
+       logic pins over their capacitance limit at slow, which are listed as open
    * - R11
      - A 1.0 ns SRAM clock lead leaves -0.06 to +0.02 ns of hold at the SRAM inputs at slow.
      - medium
      - The lead is about 1.25 ns at slow (0.6 ns at fast), with delay cells only where it falls short.
-     - sign-off hold at the SRAM inputs and the clock-lead report: in run 016 the lead is 1.235 ns at slow with
-       extracted parasitics and the SRAM clock pins spread over 0.270 ns (``make clock-check``, whose bound of
-       0.15 ns is missed); every SRAM input meets hold at every corner. Run 014 had missed by 0.165 ns at fast
-       at ``u_line0.u_rbuf.u_ram0``, the SRAM branch's latest clock pin then
+     - sign-off hold at the SRAM inputs and the clock-lead report: in run 019 the lead is 1.326 ns at slow with
+       extracted parasitics and the SRAM clock pins spread over 0.222 ns (``make clock-check``, whose bound of
+       0.15 ns is missed), and every SRAM input meets hold at every corner. Run 014 had missed by 0.165 ns at
+       fast at ``u_line0.u_rbuf.u_ram0``, the SRAM branch's latest clock pin then
    * - R12
      - The 10-cycle release limit was counted from the steering register, one cycle late.
      - low

@@ -120,13 +120,13 @@ smallest slack of an endpoint whose worst path starts or ends at those pins.
 ``spi_csn`` also clears the SPI registers asynchronously, with 25.648 ns of recovery slack at slow and
 0.375 ns of removal slack at fast.
 
-The PHY inputs miss setup at slow because their path to the crossing's input register carries the delay
-cells that hold repair put there. On ``phy_data[4]`` the path from the pin takes 6.4 ns at slow through seven
+The PHY inputs miss setup at slow because their path to the crossing's input register carries the delay cells
+that hold repair put there. On ``phy_data[4]`` the path from the pin takes 6.4 ns at slow through seven
 ``sg13g2_dlygate4sd3_1`` cells and three buffers. Five of the delay cells come from the hold repair of global
 route at fast and typical, and two from the shift-mode hold repair of the placement stage. The ECO's slow
 session, which would repair setup on the routed layout, is left out of the flow. Run 016 met this setup by
-0.005 ns and run 014 by 0.671 ns. Until this is closed, ``phy_data[4]`` and ``phy_data[7]`` are
-taken correctly at the slow corner only if they settle 0.155 ns earlier than the input budget allows.
+0.005 ns and run 014 by 0.671 ns. Until this is closed, ``phy_data[4]`` and ``phy_data[7]`` are taken
+correctly at the slow corner only if they settle 0.155 ns earlier than the input budget allows.
 
 Behind the pins, the PHY crossing meets hold and removal in run 019 at every corner and in every mode. Its
 smallest hold slack in function mode is 0.123 ns at fast, and the release of the entries' reset from the
@@ -144,11 +144,11 @@ in the 17.02 ns period) and hold until the edge (minimum output delay 0). Becaus
 time is 0 or less, and keep the ``out_clk`` trace no longer than the data traces.
 
 In run 019 that margin is smallest at the fast corner, at ``out_data[0]``. There the bit changes 2.905 ns
-after the edge of ``clk_core`` and ``out_clk`` rises 2.810 ns after it, both at the pins, so the bit holds
-for about 0.1 ns after the ``out_clk`` edge. After the hold uncertainty and the clock reconvergence pessimism credit, 0.084 ns
-of that remains. At typical every
-output meets hold by at least 0.275 ns, and at slow by at least 0.702 ns. The ECO's fast session put one
-delay cell in front of the ``out_data[28]`` pad, whose hold missed by 0.026 ns at fast on the routed layout.
+after the edge of ``clk_core`` and ``out_clk`` rises 2.810 ns after it, both at the pins, so the bit holds for
+about 0.1 ns after the ``out_clk`` edge. After the hold uncertainty and the clock reconvergence pessimism
+credit, 0.084 ns of that remains. At typical every output meets hold by at least 0.275 ns, and at slow by at
+least 0.702 ns. The ECO's fast session put one delay cell in front of the ``out_data[28]`` pad, whose hold
+missed by 0.026 ns at fast on the routed layout.
 
 Drive ``out_ready`` from the rising edge of ``out_clk``. It may change from that edge on and must settle
 within 8.5 ns, and the chip takes it on the next rising edge of ``out_clk``.
@@ -240,9 +240,10 @@ Run 019's sign-off meets the shift-mode port budgets at every corner, with a sma
 hold on paths from the scan inputs at fast (``phy_data[2]``). Inside the chip every flop meets hold in shift
 mode at every corner, and the scan path through the PHY crossing does so by at least 0.053 ns at fast. The
 ``out_clk`` divider register is clocked 1.304 ns before the mean of ``clk_core``'s port registers at slow,
-against a limit of 1.2 ns. The shift-mode output timing still meets at every corner, with at least 2.116 ns
-of hold at ``out_clk``. The scan shift simulation of run 016's final netlist passed (1,883 bits through the 8 chains),
-but it gives the flops 0.1 ns from clock to output and no other delay, so it cannot show timing faults. No timing mode covers capture (``test_mode`` high, ``scan_en`` low), and the project has no test
+against a limit of 1.2 ns. The shift-mode output timing still meets at every corner, with at least 2.116 ns of
+hold at ``out_clk``. The scan shift simulation of run 016's final netlist passed (1,883 bits through the 8
+chains), but it gives the flops 0.1 ns from clock to output and no other delay, so it cannot show timing
+faults. No timing mode covers capture (``test_mode`` high, ``scan_en`` low), and the project has no test
 patterns.
 
 Memory BIST

@@ -50,8 +50,8 @@ First review
      - high
      - ``wf_bist_seq`` tests one SRAM at a time.
      - ``bist`` and ``bist_stuck``; the BIST run's power on the final netlist against the workload's (``make
-       bist-power``): in run 016, 97.49 mW against 111.65 mW at the typical corner (ratio 0.873); with every
-       SRAM under test at once (``make bist-power-bad``) the same netlist draws 165.28 mW and the check fails,
+       bist-power``): in run 019, 96.06 mW against 110.10 mW at the typical corner (ratio 0.872). With every
+       SRAM under test at once (``make bist-power-bad``) the same netlist draws 163.85 mW and the check fails,
        as it must
    * - R6
      - ``out_clk`` from a divider far from the output registers reaches its pin about 1 ns after the data.

@@ -177,8 +177,8 @@ Power
      - 103.57 mW, of which 15.05 mW in the pad cells
      - sign-off power check, run 019
    * - memory BIST against the workload, final netlist, typical corner
-     - 97.49 mW against 111.65 mW (ratio 0.873)
-     - ``make bist-power``, run 016
+     - 96.06 mW against 110.10 mW (ratio 0.872)
+     - ``make bist-power``, run 019
    * - static IR drop at the workload's power
      - 0.67% on VDD, 0.48% on VSS (8.07 mV and 5.70 mV)
      - ``make em-check``, run 019
@@ -241,7 +241,7 @@ hold on paths from the scan inputs at fast (``phy_data[2]``). Inside the chip ev
 mode at every corner, and the scan path through the PHY crossing does so by at least 0.053 ns at fast. The
 ``out_clk`` divider register is clocked 1.304 ns before the mean of ``clk_core``'s port registers at slow,
 against a limit of 1.2 ns. The shift-mode output timing still meets at every corner, with at least 2.116 ns of
-hold at ``out_clk``. The scan shift simulation of run 016's final netlist passed (1,883 bits through the 8
+hold at ``out_clk``. The scan shift simulation of run 019's final netlist passed (1,883 bits through the 8
 chains), but it gives the flops 0.1 ns from clock to output and no other delay, so it cannot show timing
 faults. No timing mode covers capture (``test_mode`` high, ``scan_en`` low), and the project has no test
 patterns.

@@ -322,10 +322,9 @@ synchronises ``temp_valid`` in two flops and takes ``temp_code`` behind it, so `
 value while ``temp_valid`` is high. The controls come from ``ANA_CONTROL`` and change in operation only when
 it is written. In scan test its flops are part of the chains, so the controls change with the shift clock.
 
-The tables below give the same block in chip coordinates, from run 016's final database. ``make pinout`` was
-not run on run 019's database, whose die (3,192 um square) and core box are the same as run 016's. The die has
-changed between earlier runs (run 014's was 3,248 um), so take coordinates only from these generated tables,
-which ``make pinout`` writes again from each final database.
+The tables below give the same block in chip coordinates, from run 019's final database. The die has
+changed between earlier runs (run 014's was 3,248 um, run 019's is 3,192 um), so take coordinates only from
+these generated tables, which ``make pinout`` writes again from each final database.
 
 .. include:: analog_notch.rst
 
@@ -396,12 +395,12 @@ at it, and the sign-off configuration must name its GDS and netlist.
 Hand-off views
 --------------
 
-The flow writes the final views under ``build/flow/final``. They are the GDS with the seal ring and fill
-(``windflower.gds``), the DEF and database, the netlist without and with supply pins (``windflower.v`` and
-``windflower_pg.v``), the parasitics extracted with the platform's rules (``windflower.spef``), and the
-function-mode SDC. The constraints of each mode are in ``constraints/``. The flow writes no LEF or Liberty of
-the chip itself. The LEF and Liberty in ``views/`` are those of ``wf_ana``. None of the build outputs is
-committed.
+``make handoff`` builds the views of the final database into ``build/handoff/``: the GDS with the seal ring
+and fill, a LEF abstract of the die, Liberty timing models of the chip in function mode at the slow, typical
+and fast corners (one OpenROAD session per corner), the netlist without and with supply pins, the SPEF at each
+corner and the SDC of each mode as sign-off reads it, with a manifest. ``make handoff-check`` reads each view
+back with a tool that uses it, and both ran in run 019. The LEF and Liberty in ``views/`` are those of
+``wf_ana``. None of the build outputs is committed.
 
 Open items
 ----------

@@ -14,7 +14,9 @@ rtl and equivalence), the crossings, the constraints (sdc, exceptions, constrain
 parasitics, the power grid, IR drop and power, DRC, LVS and the die area goal. Hold and removal are met in
 every mode and corner, output ports included, and no net breaks the antenna rule. The project's own checks
 passed the floorplan check (53.0% at the floorplan), the supply EM check (worst rail at 83.0% of its limit at
-1.25 times peak), OWN_CHECKS_MET and the hand-off read-back.
+1.25 times peak), the BIST power check (96.06 mW against the workload's 110.10 mW) and its bad case, the
+scan shift through all 8 chains of the final netlist (1,883 bits), the four-state reset simulation of the
+final netlist and the hand-off read-back. The clock check failed (below).
 
 What is open
 ------------

@@ -43,6 +43,9 @@ Stages
 The global-route stage gave the same clock report as run 018's, line for line, since the placement inputs
 were the same.
 
+``make signoff`` took 135 minutes 52 seconds and ended with exit 2, naming the sign-off run and the clock
+check as the failed steps. Every other step passed.
+
 Sign-off
 --------
 
@@ -119,9 +122,9 @@ Own checks
    * - ``make bist-power``, ``bist-power-bad``
      - PASS: BIST 96.06 mW against the workload's 110.10 mW at typical on the final netlist (ratio 0.872); the bad case, every SRAM under test at once, fails as it must (163.85 mW)
    * - ``make scan-shift-final``, ``reset-x-final``
-     - see below
+     - PASS: 1,883 bits compared over the 8 chains of the final netlist; no control output unknown after reset
    * - ``make handoff``, ``handoff-check``
-     - PASS
+     - PASS. The views named their run by the build folder, so they were built and read back again from the same build with ``HANDOFF_RUN=019``; that manifest names the checkout it was built from (commit 0d03852 with the flow files of 0cd48e6, marked dirty)
 
 On run 018's global-route parasitics, the latest ``clk_core`` registers sat behind a clock gate
 (``u_line1.u_rbuf.u_buffer_gate``, 4.26 ns), and the ungated registers reached up to 4.09 ns, against 3.64 ns

@@ -134,5 +134,7 @@ register tree was not separated from the tree builder's own variation.
 Not done
 --------
 
-The ECO's slow session was not run. A second sign-off run with the pending rows rewritten to these misses
-is recorded below.
+The ECO's slow session was not run. A second sign-off run, ``signoff run --record`` on the same build with
+the pending rows rewritten to these misses (commit 0d03852), ended in SIGNOFF OPEN: 26 checks passed, the
+antenna check among them, and slack, clocks and electrical are open with every miss under its row
+(``runs/019-signoff-record.txt``). It wrote ``runs/signoff.csv``.

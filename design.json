@@ -70,7 +70,8 @@
       "+test=bist",
       "+test=bist_stuck",
       "+test=resets",
-      "+test=slots"
+      "+test=slots",
+      "+test=sync_relock"
     ]
   },
   "spec": "doc/spec.rst",

@@ -107,3 +107,12 @@ Half-slot DTUs carry fewer frames in the six runs that use them (``uncorr`` 56 f
 ``crc_error`` 124 instead of 178, ``backpressure`` 46 instead of 59, ``resets`` 32 instead of 42, ``bist`` 38
 instead of 47), so fewer frames are compared there. Coverage rose to 99.3% of lines and 98.9% of branches.
 The mutant check was not run on this bench. Mutant 90 was run alone (``runs/bench-bist-stuck-mutant90.txt``).
+
+The relock run
+--------------
+
+A thirteenth run, ``sync_relock``, was added for a mutant that the other runs left alive
+(``runs/bench-sync-relock-mutant100.txt``). It simulates 221 us, and every other run ends at the same
+simulated time as in the table above, so the bench now simulates 6,855 us. ``signoff run --only
+bench,mutants`` on commit a670a0b measured 15.5 s of RTL simulation for the 13 runs, on a machine less busy
+than for the figures above.

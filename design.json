@@ -70,8 +70,7 @@
       "+test=bist",
       "+test=bist_stuck",
       "+test=resets",
-      "+test=slots",
-      "+test=sync_relock"
+      "+test=slots"
     ]
   },
   "spec": "doc/spec.rst",

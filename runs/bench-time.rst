@@ -111,8 +111,8 @@ The mutant check was not run on this bench. Mutant 90 was run alone (``runs/benc
 The relock run
 --------------
 
-A thirteenth run, ``sync_relock``, was added for a mutant that the other runs left alive
-(``runs/bench-sync-relock-mutant100.txt``). It simulates 221 us, and every other run ends at the same
-simulated time as in the table above, so the bench now simulates 6,855 us. ``signoff run --only
-bench,mutants`` on commit a670a0b measured 15.5 s of RTL simulation for the 13 runs, on a machine less busy
-than for the figures above.
+A thirteenth run, ``sync_relock``, was written for a mutant that the other runs left alive
+(``runs/bench-sync-relock-mutant100.txt``). It simulates 221 us, and ``signoff run --only bench,mutants`` on
+commit a670a0b measured 15.5 s of RTL simulation for the 13 runs, on a machine less busy than for the figures
+above. The design check then failed on the number of runs (13, at most 12 in the specification), so the run
+was taken out again and the bench is back to the 12 runs of the table.

@@ -287,13 +287,12 @@ module windflower_tb;
   int length_max = 1522;
   int short_percent = 30;
   int bad_percent = 0;
-  int feed_depth = 2;
 
   always @(posedge phy_clk) begin
     int length;
     for (int l = 0; l < 4; l++)
       if (feed[l] && senders[l] != null)
-        if (senders[l].encoder.pending.size() < feed_depth) begin
+        if (senders[l].encoder.pending.size() < 2) begin
           length = rng.chance(short_percent) ? rng.range(length_min, 128) : rng.range(length_min, length_max);
           senders[l].queue_frame(length, rng.chance(bad_percent) ? KIND_BAD_CRC : KIND_GOOD);
         end
@@ -2100,44 +2099,6 @@ module windflower_tb;
     expect_read(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS right after a restart");
   endtask
 
-  // Lose PTM-TC sync on every line, relock with the third sync byte in lane 0, and spoil the next sync byte.
-  // A DTU takes its payload from the encoder in one go, so the frame queue is kept deep enough to put a frame
-  // start in every codeword. A line that drops back to hunt on that single bad byte then loses the frames of
-  // the two codewords after it.
-  task automatic run_sync_relock();
-    bit pending;
-    half_slot_dtus = 1'b1;
-    bench_start(0);
-    for (int l = 0; l < 4; l++)
-      setup_planned_line(l);
-    length_min = 16;
-    length_max = 48;
-    short_percent = 0;
-    feed_depth = 8;
-    for (int l = 0; l < 4; l++)
-      feed[l] = 1;
-    traffic_on = 1;
-    wait_dtus(3);
-
-    // send the bad sync pattern on every line
-    $display("%0.1f ns: every line loses sync, relocks and gets one bad sync byte", $realtime);
-    for (int l = 0; l < 4; l++)
-      senders[l].encoder.relock_trial = 1;
-    pending = 1;
-    while (pending) begin
-      #200;
-      pending = 0;
-      for (int l = 0; l < 4; l++)
-        if (senders[l].encoder.relock_trial || senders[l].encoder.bad_sync_mask != 0)
-          pending = 1;
-    end
-    $display("%0.1f ns: bad sync pattern sent on every line", $realtime);
-
-    // carry frames past the pattern before the drain
-    wait_dtus(3);
-    final_checks();
-  endtask
-
   initial begin
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
@@ -2158,7 +2119,6 @@ module windflower_tb;
       "bist_stuck": run_bist_stuck();
       "resets": run_resets();
       "slots": run_slots();
-      "sync_relock": run_sync_relock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -21,7 +21,8 @@ final netlist and the hand-off read-back. The clock check failed (below).
 What is open
 ------------
 
-- Setup at slow on two PHY data inputs (-0.155 ns), where hold repair stacked delay cells.
+- Setup at slow on two PHY data inputs (-0.155 ns), where hold repair stacked delay cells. The ECO's slow
+  session met setup on this layout (run 020), but it is not part of this release.
 - 13 capacitance misses at slow on logic nets, worst 392.1 fF against 300 fF.
 - 2 clock pins over 150 ps at typical (248.2 ps), the ``clk_phy`` port skew (0.640 ns against 0.5 ns) and
   the out_clk divider's port skew in shift mode (1.304 ns against 1.2 ns).

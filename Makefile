@@ -166,9 +166,9 @@ route: $(BUILD)/route/windflower.odb
 # antenna rounds ran in the session that had run the incremental global router, and the clock trunks that got
 # diodes were left open; with the rounds in their own session and the stages' routing layers, the ECO on run
 # 016's routed layout repaired hold at fast and every antenna net, and sign-off's parasitics check passed
-# (run 016, ECO of this version). ECO_SLOW=1 adds a session at the slow corner for setup and hold, which met
-# setup on run 016's and run 019's layouts after the fast session (runs 018 and 020); it is left out by
-# default because no release run has been made with it.
+# (run 016, ECO of this version). ECO_SLOW=1 adds a session at the slow corner for setup, hold and the
+# drivers of capacitance misses, which met setup on run 016's and run 019's layouts after the fast session
+# (runs 018, 020 and 021); it is left out by default because no release run has been made with it.
 ECO ?= 1
 ECO_SLOW ?= 0
 $(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/windflower.odb flow/eco.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/layers.tcl \

@@ -93,6 +93,31 @@ if {$split_ties} {
 # Leave slew and capacitance to the earlier stages
 # repair_design here left fanout buffers driving up to 0.64 pF after legalization in run 016 (setup -4.06 ns
 # at slow); without it the session met setup on the same layout.
+# Upsize the drivers of capacitance misses at slow
+# Buffering these nets on the routed layout broke setup in run 016, so each driver takes the next drive
+# strength of its own function instead, which raises its Liberty capacitance limit.
+if {$flow_corner eq "slow"} {
+    set violators [sta::with_output_to_variable report { report_check_types -max_capacitance -violators }]
+    set upsized 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> inst_name pin_name slack]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+        if {$inst eq "NULL" || [[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(sg13g2_.*_)(\d+)$} $master -> family drive]} continue
+        set larger ""
+        foreach size {2 4 8 16} {
+            if {$size > $drive && [[ord::get_db] findMaster $family$size] ne "NULL"} { set larger $family$size; break }
+        }
+        if {$larger eq ""} { puts "eco: no larger cell than $master for $inst_name"; continue }
+        replace_cell [get_cells [$inst getName]] [get_lib_cells */$larger]
+        puts "eco: $inst_name/$pin_name capacitance slack $slack pF, $master to $larger"
+        incr upsized
+    }
+    puts "eco: $upsized capacitance drivers upsized"
+}
+
 if {$flow_corner eq "slow" && $setup_slack < 0.0} {
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
 }

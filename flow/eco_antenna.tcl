@@ -27,6 +27,23 @@ foreach net [$block getNets] {
     if {[$net isDoNotTouch] && [$net getNonDefaultRule] ne "NULL"} { $net setDoNotTouch 0 }
 }
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Route the clock trunks again from scratch
+# The repair session's incremental route can leave the trunks open without an error: in run 021 its antenna
+# check found nothing to repair, so nothing was routed here, and sign-off found 9 trunk nets with partial
+# parasitics. In runs 019 and 020 the first antenna round had stopped on DRT-0206 and routed every trunk
+# again, which closed them.
+set trunks 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr trunks
+}
+puts "eco: $trunks clock trunks to route again"
+route_touched
+step_done "trunk route"
+
 for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $build_dir/reports/eco_${flow_scene}_antenna_$round.rpt]
     puts "eco: antenna round $round, $violations violating nets"

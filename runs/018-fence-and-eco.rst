@@ -78,6 +78,9 @@ tool's default capacities and let clock nets onto Metal2, unlike the stages whos
 
 Change: the antenna rounds run in a session of their own (flow/eco_antenna.tcl) from the database that the
 repair session wrote, and every session that routes reads flow/layers.tcl.
+Run 021 later showed that the repair session's route itself can leave the trunks open, and that this
+change closed them through the antenna session's retry after DRT-0206; that session now routes the trunks
+again every time.
 
 Result on run 016's routed layout (logs of the two sessions; sign-off excerpt runs/018-eco-on-016-signoff.txt):
 

@@ -166,11 +166,12 @@ route: $(BUILD)/route/windflower.odb
 # antenna rounds ran in the session that had run the incremental global router, and the clock trunks that got
 # diodes were left open; with the rounds in their own session and the stages' routing layers, the ECO on run
 # 016's routed layout repaired hold at fast and every antenna net, and sign-off's parasitics check passed
-# (run 016, ECO of this version). ECO_SLOW=1 adds a session at the slow corner for setup, hold and the
-# drivers of capacitance misses, which met setup on run 016's and run 019's layouts after the fast session
-# (runs 018, 020 and 021); it is left out by default because no release run has been made with it.
+# (run 016, ECO of this version). A second session at the slow corner repairs setup, hold and the drivers
+# of capacitance misses; it met setup on run 016's and run 019's layouts after the fast session (runs 018,
+# 020 and 021). In run 019, the release run without it, hold repair's delay cells on two PHY data inputs
+# missed setup by 0.155 ns. ECO_SLOW=0 leaves it out.
 ECO ?= 1
-ECO_SLOW ?= 0
+ECO_SLOW ?= 1
 $(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/windflower.odb flow/eco.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/layers.tcl \
 		flow/extract.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp,$(ECO) $(ECO_SLOW))

@@ -101,11 +101,20 @@ if {$flow_corner eq "slow"} {
     set upsized 0
     foreach line [split $report "\n"] {
         if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> inst_name pin_name slack]} continue
+        # The timer prints names without the database's escapes: run 021's step found no instance for the
+        # flop outputs whose names hold brackets (op_data[11] and others), and passed over them.
         set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
-        if {$inst eq "NULL" || [[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} continue
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]] }
+        if {$inst eq "NULL"} { error "eco: capacitance miss at $inst_name/$pin_name names no instance" }
+        if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
+            puts "eco: $inst_name/$pin_name capacitance slack $slack pF, a pad or macro pin, left"
+            continue
+        }
         set master [[$inst getMaster] getName]
-        if {![regexp {^(sg13g2_.*_)(\d+)$} $master -> family drive]} continue
+        if {![regexp {^(sg13g2_.*_)(\d+)$} $master -> family drive]} {
+            puts "eco: $inst_name/$pin_name capacitance slack $slack pF, $master has no drive strength to raise, left"
+            continue
+        }
         set larger ""
         foreach size {2 4 8 16} {
             if {$size > $drive && [[ord::get_db] findMaster $family$size] ne "NULL"} { set larger $family$size; break }

@@ -287,12 +287,13 @@ module windflower_tb;
   int length_max = 1522;
   int short_percent = 30;
   int bad_percent = 0;
+  int feed_depth = 2;
 
   always @(posedge phy_clk) begin
     int length;
     for (int l = 0; l < 4; l++)
       if (feed[l] && senders[l] != null)
-        if (senders[l].encoder.pending.size() < 2) begin
+        if (senders[l].encoder.pending.size() < feed_depth) begin
           length = rng.chance(short_percent) ? rng.range(length_min, 128) : rng.range(length_min, length_max);
           senders[l].queue_frame(length, rng.chance(bad_percent) ? KIND_BAD_CRC : KIND_GOOD);
         end
@@ -1289,6 +1290,19 @@ module windflower_tb;
     final_checks();
   endtask
 
+  // wait until every line has sent its relock pattern
+  task automatic wait_relock_sent();
+    bit pending;
+    pending = 1;
+    while (pending) begin
+      #200;
+      pending = 0;
+      for (int l = 0; l < 4; l++)
+        if (senders[l].encoder.relock_trial || senders[l].encoder.bad_sync_mask != 0)
+          pending = 1;
+    end
+  endtask
+
   task automatic run_crc_error();
     half_slot_dtus = 1'b1;
     bench_start(0);
@@ -1326,6 +1340,25 @@ module windflower_tb;
     for (int l = 1; l < 3; l++)
       senders[l].encoder.relock_trial = 1;
     wait_dtus(5);
+
+    // A DTU takes its payload from the encoder in one go, so short frames are queued eight deep to put a
+    // frame start in every codeword. A line that drops back to hunt on the single bad byte after the relock
+    // then loses the frames of the two codewords that follow it.
+    $display("%0.1f ns: every line relocks and gets one bad sync byte, with a frame start in every codeword",
+             $realtime);
+    bad_percent = 0;
+    length_min = 16;
+    length_max = 48;
+    short_percent = 0;
+    feed_depth = 8;
+    wait_dtus(2);
+    for (int l = 0; l < 4; l++)
+      senders[l].encoder.relock_trial = 1;
+    wait_relock_sent();
+    $display("%0.1f ns: bad sync pattern sent on every line", $realtime);
+
+    // carry frames past the pattern before the drain
+    wait_dtus(3);
     final_checks();
   endtask
 

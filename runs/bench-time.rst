@@ -108,11 +108,39 @@ Half-slot DTUs carry fewer frames in the six runs that use them (``uncorr`` 56 f
 instead of 47), so fewer frames are compared there. Coverage rose to 99.3% of lines and 98.9% of branches.
 The mutant check was not run on this bench. Mutant 90 was run alone (``runs/bench-bist-stuck-mutant90.txt``).
 
-The relock run
---------------
+The relock pattern in crc_error
+-------------------------------
 
-A thirteenth run, ``sync_relock``, was written for a mutant that the other runs left alive
-(``runs/bench-sync-relock-mutant100.txt``). It simulates 221 us, and ``signoff run --only bench,mutants`` on
-commit a670a0b measured 15.5 s of RTL simulation for the 13 runs, on a machine less busy than for the figures
-above. The design check then failed on the number of runs (13, at most 12 in the specification), so the run
-was taken out again and the bench is back to the 12 runs of the table.
+A thirteenth run, ``sync_relock``, was written for mutant 100, which the other runs left alive. It simulated
+221 us, and ``signoff run --only bench,mutants`` on commit a670a0b measured 15.5 s of RTL simulation for the
+13 runs. The design check then failed on the number of runs (13, at most 12 in the specification), so the
+run was taken out again.
+
+Its stimulus is now the last step of ``crc_error`` (commit 56e7f6a). Short frames (16 to 48 bytes, none with
+a bad CRC) are queued eight deep, and every line gets the relock pattern, so the codewords after the relock
+carry frame starts. The steps before it are unchanged. ``crc_error`` simulates 408 us instead of 368 us, and
+the 12 runs together simulate 6,673 us.
+
+The figures below come from
+``signoff run signoff/windflower.toml --only lock,design,bench --out build/signoff-bench -j 4``, run
+alternately on the testbench of commit 45322f9 (with ``--out build/signoff-bench-before``) and of commit
+56e7f6a while a flow run used the machine (load average about 4). Every run passed in each of them.
+
+.. list-table:: ``rtl_simulation_s`` of the bench check, 12 runs each
+   :header-rows: 1
+
+   * - measurement
+     - commit 45322f9
+     - commit 56e7f6a
+   * - first run
+     -
+     - 27.0 s
+   * - first pair
+     - 27.8 s
+     - 26.4 s
+   * - second pair
+     - 27.5 s
+     - 29.4 s
+
+The 40 us of simulated time that the step adds is under 1% of the bench, well inside the spread of the
+measurements.

@@ -17,7 +17,8 @@ SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 ANA_VIEWS := views/wf_ana.lef views/wf_ana_slow_1p08V_125C.lib views/wf_ana_typ_1p20V_25C.lib \
 	views/wf_ana_fast_1p32V_m40C.lib
 
-.PHONY: all synth floorplan scan pdn place cts hold grt route eco final gds flow-ci ci-checks check-floorplan check-floorplan-bad views model clean FORCE
+.PHONY: all synth floorplan scan pdn place cts hold grt route eco final gds flow-ci ci-checks check-floorplan check-floorplan-bad \
+	check-spef-open views model clean FORCE
 
 all: gds
 
@@ -187,7 +188,7 @@ define eco_session
 		$(call TIME,eco_antenna_$(1)) $(OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $(BUILD)/logs/eco_antenna_$(1).log
 endef
 
-$(BUILD)/eco/windflower.odb: $(BUILD)/eco/inputs.sha
+$(BUILD)/eco/repair.odb: $(BUILD)/eco/inputs.sha
 	@mkdir -p $(BUILD)/eco $(BUILD)/reports $(BUILD)/logs
 	@if [ "$(ECO)" = 0 ]; then \
 		echo "eco: left out (ECO=0), the routed database goes to the final stage unchanged"; \
@@ -195,7 +196,35 @@ $(BUILD)/eco/windflower.odb: $(BUILD)/eco/inputs.sha
 	fi; \
 	$(call eco_session,fast,route/windflower.odb,eco/func_fast.odb) && \
 	if [ "$(ECO_SLOW)" = 0 ]; then cp $(BUILD)/eco/func_fast.odb $@; exit 0; fi; \
-	$(call eco_session,slow,eco/func_fast.odb,eco/windflower.odb)
+	$(call eco_session,slow,eco/func_fast.odb,eco/repair.odb)
+
+# The ECO's last session: hold repair at fast once more, since each antenna session routes the clock trunks
+# again from scratch and so moves clock arrivals (run 022: the slow session's trunk route left hold at fast
+# 0.011 ns short). The repaired database is extracted in a session of its own and checked for open nets
+# (scripts/spef_open_nets.py); flow/eco_finish.tcl routes only those again, keeps the trunks that are whole,
+# repairs antennas, and fails if its own extraction still finds an open net. ECO_FINAL=0 leaves it out.
+ECO_FINAL ?= 1
+$(BUILD)/eco/final_inputs.sha: FORCE $(BUILD)/eco/repair.odb flow/eco.tcl flow/eco_finish.tcl flow/eco_route.tcl \
+		scripts/spef_open_nets.py flow/layers.tcl flow/extract.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl \
+		flow/timing_report.tcl flow/settings.tcl flow/rc.tcl $(SDC_FILES)
+	$(call stamp,$(ECO) $(ECO_FINAL))
+
+$(BUILD)/eco/windflower.odb: $(BUILD)/eco/final_inputs.sha
+	@mkdir -p $(BUILD)/eco $(BUILD)/reports $(BUILD)/logs
+	@if [ "$(ECO)" = 0 ] || [ "$(ECO_FINAL)" = 0 ]; then \
+		echo "eco: last session left out"; cp $(BUILD)/eco/repair.odb $@; exit 0; \
+	fi; \
+	EXTRACT_INPUT=eco/repair.odb EXTRACT_OUTPUT=eco/in_final \
+		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_final.log && \
+	FLOW_MODE=func FLOW_CORNER=fast ECO_INPUT=eco/repair.odb ECO_SPEF=eco/in_final ECO_STAGE=eco_final_in \
+		ECO_OUTPUT=eco/final_routed.odb \
+		$(call TIME,eco_func_final) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_func_final.log && \
+	EXTRACT_INPUT=eco/final_routed.odb EXTRACT_OUTPUT=eco/final_check \
+		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_final_check.log && \
+	$(PYTHON) scripts/spef_open_nets.py $(BUILD)/eco/final_check.spef > $(BUILD)/eco/final_check_open.txt && \
+	FLOW_MODE=func FLOW_CORNER=fast ECO_INPUT=eco/final_routed.odb ECO_OPEN=$(BUILD)/eco/final_check_open.txt \
+		ECO_OUTPUT=eco/windflower.odb PYTHON=$(PYTHON) \
+		$(call TIME,eco_finish) $(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(BUILD)/logs/eco_finish.log
 
 eco: $(BUILD)/eco/windflower.odb
 
@@ -248,6 +277,16 @@ check-floorplan-bad: $(BUILD)/place/windflower.odb
 	@if $(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place/bad_port_pin.odb > $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
 		echo "check-floorplan-bad: the check passed a port pin on TopMetal2"; exit 1; fi
 	@grep "FAIL" $(BUILD)/logs/check_floorplan_bad.log
+
+# The open-net check on its cases: the connected one must list no partial net, the open one its open trunk
+check-spef-open:
+	@mkdir -p $(BUILD)/logs
+	$(PYTHON) scripts/spef_open_nets.py tests/cases/spef_open/connected.spef | tee $(BUILD)/logs/spef_open_connected.log
+	@grep -q "^spef_open_nets: 2 nets, 0 partial, 1 unrouted$$" $(BUILD)/logs/spef_open_connected.log || \
+		{ echo "check-spef-open: the connected case is not read as connected"; exit 1; }
+	$(PYTHON) scripts/spef_open_nets.py tests/cases/spef_open/open.spef | tee $(BUILD)/logs/spef_open_open.log
+	@grep -q "^partial trunk_a$$" $(BUILD)/logs/spef_open_open.log || \
+		{ echo "check-spef-open: the open case's trunk is not found open"; exit 1; }
 
 # Analog block views, committed with their generator
 views:

@@ -28,7 +28,7 @@ ci-function:
 	@echo "ci: function passed"
 
 # Flow through placement with its checks, then the early sign-off on the placed database
-ci-flow: flow-ci ci-early reset-x scan-shift
+ci-flow: flow-ci ci-early reset-x scan-shift check-spef-open
 	@echo "ci: flow passed"
 
 ci-early:
@@ -67,9 +67,11 @@ scan-shift-final: build/flow/final/windflower.odb
 	scripts/scan_shift_sim.sh build/flow/final/windflower.v build/flow/place/scan_chains.txt build/scan_shift_final
 
 # The full sign-off run on the GDS, in every group, mode and corner
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 signoff-run: build/flow/final/windflower.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/windflower -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff-run.log
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/windflower -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-run.log
 
 # Everything from the committed files to the GDS, the sign-off run and the project's own checks on its
 # results. Each step runs even where an earlier one fails, and the target fails if any of them does.

@@ -22,7 +22,8 @@ proc step_done {name} {
 
 # Time the routed layout with parasitics extracted in a session of their own (flow/extract.tcl)
 read_spef $build_dir/$::env(ECO_SPEF)_$flow_corner.spef
-set report_stage eco_in
+# ECO_STAGE names the reports of a session that repeats a corner (the last session, at fast)
+set report_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco_in"}]
 source flow/timing_report.tcl
 step_done "extraction"
 
@@ -43,7 +44,7 @@ foreach net [$block getNets] {
 }
 puts "eco: largest tie cell fanout $tie_loads"
 set split_ties [expr {$tie_loads > 1}]
-set antenna_nets [check_antennas -report_file $build_dir/reports/eco_in_${flow_scene}_antenna.rpt]
+set antenna_nets [check_antennas -report_file $build_dir/reports/${report_stage}_${flow_scene}_antenna.rpt]
 puts "eco: $antenna_nets nets break the antenna rule"
 set electrical 0
 if {$flow_corner eq "slow"} {

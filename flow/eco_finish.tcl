@@ -1,0 +1,97 @@
+# Windflower ECO: the last session, after the fast corner's final hold repair
+# The antenna sessions (flow/eco_antenna.tcl) route every clock trunk again from scratch, which moves clock
+# arrivals: in run 022 the slow session's trunk route, after the fast session's hold repair, left hold at fast
+# 0.011 ns short on one scan path. The ECO's last repair is therefore a hold repair at fast (flow/eco.tcl), and
+# this session keeps the trunks that it left whole: it routes again only the nets whose extracted parasitics
+# (ECO_OPEN, the open-net list of scripts/spef_open_nets.py on an extraction of ECO_INPUT in a session of its
+# own) leave a pin unconnected, then repairs antennas as the other sessions do, writes ECO_OUTPUT and checks
+# its extraction for open nets again, failing on any.
+source flow/settings.tcl
+# Detailed routing is most of the flow's time and gets 12 threads
+set_thread_count 12
+
+source flow/corner.tcl
+read_db $build_dir/$::env(ECO_INPUT)
+source flow/layers.tcl
+set ::clock_tree_built 1
+source flow/scenes.tcl
+source flow/rc.tcl
+set block [ord::get_db_block]
+
+set step_start [clock seconds]
+proc step_done {name} {
+    puts [format "eco: %s took %d s" $name [expr {[clock seconds] - $::step_start}]]
+    set ::step_start [clock seconds]
+}
+source flow/eco_route.tcl
+source flow/spef.tcl
+
+# Read an open-net list: the nets with some parasitics but a pin left out, and the count line
+proc read_open_nets {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp {spef_open_nets: (\d+) nets, (\d+) partial, (\d+) unrouted} $text -> nets partial unrouted]} {
+        error "eco: no count line in the open-net list $path"
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline -line {^partial (\S+)$} $text] { lappend names $name }
+    if {[llength $names] != $partial} { error "eco: $path counts $partial partial nets and lists [llength $names]" }
+    puts "eco: $path: $nets nets, $partial partial, $unrouted without resistors"
+    return $names
+}
+
+# Diodes may go on the clock trunks too, as in flow/eco_antenna.tcl
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [$net getNonDefaultRule] ne "NULL"} { $net setDoNotTouch 0 }
+}
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Route the open nets again, and only those
+set open_nets [read_open_nets $::env(ECO_OPEN)]
+set routed {}
+foreach name $open_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]] }
+    if {$net eq "NULL"} { error "eco: the open net $name is not in the database" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend routed "$name[expr {[$net getNonDefaultRule] ne {NULL} ? { (trunk)} : {}}]"
+}
+puts "eco: [llength $routed] open nets to route again: [join $routed {, }]"
+if {[llength $routed]} { route_touched }
+step_done "open-net route"
+
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $build_dir/reports/eco_final_antenna_$round.rpt]
+    puts "eco: antenna round $round, $violations violating nets"
+    if {$violations == 0} break
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    filler_placement $fillers
+    check_placement -verbose
+    global_connect
+    route_touched
+    step_done "antenna round $round"
+}
+set violations [check_antennas -report_file $build_dir/reports/eco_final_antenna.rpt]
+puts "eco: antenna violations left: $violations"
+global_connect
+
+# Write the database, then check its extraction for open nets and time it at the session's corner
+write_db $build_dir/$::env(ECO_OUTPUT)
+write_corner_spefs $build_dir/eco/final_out
+if {[catch {exec $::env(PYTHON) scripts/spef_open_nets.py $build_dir/eco/final_out.spef \
+        > $build_dir/eco/final_out_open.txt} message]} {
+    error "eco: the open-net check could not read $build_dir/eco/final_out.spef: $message"
+}
+set still_open [read_open_nets $build_dir/eco/final_out_open.txt]
+if {[llength $still_open]} {
+    file delete $build_dir/$::env(ECO_OUTPUT)
+    error "eco: [llength $still_open] nets are still open after the last session: [join $still_open {, }]"
+}
+read_spef $build_dir/eco/final_out_$flow_corner.spef
+set report_stage eco_final
+source flow/timing_report.tcl
+puts "eco: final worst setup slack [dict get $worst_slack setup] ns, hold slack [dict get $worst_slack hold] ns\
+    at $flow_scene"

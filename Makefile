@@ -200,13 +200,12 @@ $(BUILD)/eco/repair.odb: $(BUILD)/eco/inputs.sha
 
 # The ECO's last session: hold repair at fast once more, since each antenna session routes the clock trunks
 # again from scratch and so moves clock arrivals (run 022: the slow session's trunk route left hold at fast
-# 0.011 ns short). The repaired database is extracted in a session of its own and checked for open nets
-# (scripts/spef_open_nets.py); flow/eco_finish.tcl routes only those again, keeps the trunks that are whole,
-# repairs antennas, and fails if its own extraction still finds an open net. ECO_FINAL=0 leaves it out.
+# 0.011 ns short), then the open-net check and repair passes of flow/eco_final.sh, which route again only the
+# nets that an extraction finds open and fail if any is still open after 3 passes. ECO_FINAL=0 leaves it out.
 ECO_FINAL ?= 1
-$(BUILD)/eco/final_inputs.sha: FORCE $(BUILD)/eco/repair.odb flow/eco.tcl flow/eco_finish.tcl flow/eco_route.tcl \
-		scripts/spef_open_nets.py flow/layers.tcl flow/extract.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl \
-		flow/timing_report.tcl flow/settings.tcl flow/rc.tcl $(SDC_FILES)
+$(BUILD)/eco/final_inputs.sha: FORCE $(BUILD)/eco/repair.odb flow/eco_final.sh flow/eco.tcl flow/eco_finish.tcl \
+		flow/eco_route.tcl scripts/spef_open_nets.py flow/layers.tcl flow/extract.tcl flow/spef.tcl flow/corner.tcl \
+		flow/scenes.tcl flow/timing_report.tcl flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp,$(ECO) $(ECO_FINAL))
 
 $(BUILD)/eco/windflower.odb: $(BUILD)/eco/final_inputs.sha
@@ -214,17 +213,7 @@ $(BUILD)/eco/windflower.odb: $(BUILD)/eco/final_inputs.sha
 	@if [ "$(ECO)" = 0 ] || [ "$(ECO_FINAL)" = 0 ]; then \
 		echo "eco: last session left out"; cp $(BUILD)/eco/repair.odb $@; exit 0; \
 	fi; \
-	EXTRACT_INPUT=eco/repair.odb EXTRACT_OUTPUT=eco/in_final \
-		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_final.log && \
-	FLOW_MODE=func FLOW_CORNER=fast ECO_INPUT=eco/repair.odb ECO_SPEF=eco/in_final ECO_STAGE=eco_final_in \
-		ECO_OUTPUT=eco/final_routed.odb \
-		$(call TIME,eco_func_final) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_func_final.log && \
-	EXTRACT_INPUT=eco/final_routed.odb EXTRACT_OUTPUT=eco/final_check \
-		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_final_check.log && \
-	$(PYTHON) scripts/spef_open_nets.py $(BUILD)/eco/final_check.spef > $(BUILD)/eco/final_check_open.txt && \
-	FLOW_MODE=func FLOW_CORNER=fast ECO_INPUT=eco/final_routed.odb ECO_OPEN=$(BUILD)/eco/final_check_open.txt \
-		ECO_OUTPUT=eco/windflower.odb PYTHON=$(PYTHON) \
-		$(call TIME,eco_finish) $(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(BUILD)/logs/eco_finish.log
+	OPENROAD="$(OPENROAD)" PYTHON=$(PYTHON) flow/eco_final.sh $(BUILD) 2>&1 | tee $(BUILD)/logs/eco_final.log
 
 eco: $(BUILD)/eco/windflower.odb
 

@@ -2,8 +2,8 @@
 # One session a corner, as hold: the fast corner's session repairs hold, the slow one's setup. ECO_INPUT and
 # ECO_OUTPUT name the databases under the build folder.
 source flow/settings.tcl
-# Detailed routing is most of the flow's time and gets 12 threads
-set_thread_count 12
+# Detailed routing is most of the flow's time and gets 12 threads (ECO_THREADS sets another count)
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 12}]
 
 source flow/corner.tcl
 read_db $build_dir/$::env(ECO_INPUT)

@@ -1,14 +1,11 @@
-# Windflower ECO: the last session, after the fast corner's final hold repair
-# The antenna sessions (flow/eco_antenna.tcl) route every clock trunk again from scratch, which moves clock
-# arrivals: in run 022 the slow session's trunk route, after the fast session's hold repair, left hold at fast
-# 0.011 ns short on one scan path. The ECO's last repair is therefore a hold repair at fast (flow/eco.tcl), and
-# this session keeps the trunks that it left whole: it routes again only the nets whose extracted parasitics
-# (ECO_OPEN, the open-net list of scripts/spef_open_nets.py on an extraction of ECO_INPUT in a session of its
-# own) leave a pin unconnected, then repairs antennas as the other sessions do, writes ECO_OUTPUT and checks
-# its extraction for open nets again, failing on any.
+# Windflower ECO: one pass of the last session's open-net repair (flow/eco_final.sh)
+# Routes again only the nets that ECO_OPEN lists as open (the output of scripts/spef_open_nets.py on an
+# extraction of ECO_INPUT in a session of its own), keeps every other wire, clock trunks included, then repairs
+# antennas as the antenna sessions do (flow/eco_antenna.tcl) and writes ECO_OUTPUT. flow/eco_final.sh checks
+# the result again.
 source flow/settings.tcl
-# Detailed routing is most of the flow's time and gets 12 threads
-set_thread_count 12
+# Detailed routing is most of the flow's time and gets 12 threads (ECO_THREADS sets another count)
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 12}]
 
 source flow/corner.tcl
 read_db $build_dir/$::env(ECO_INPUT)
@@ -24,7 +21,6 @@ proc step_done {name} {
     set ::step_start [clock seconds]
 }
 source flow/eco_route.tcl
-source flow/spef.tcl
 
 # Read an open-net list: the nets with some parasitics but a pin left out, and the count line
 proc read_open_nets {path} {
@@ -78,20 +74,4 @@ set violations [check_antennas -report_file $build_dir/reports/eco_final_antenna
 puts "eco: antenna violations left: $violations"
 global_connect
 
-# Write the database, then check its extraction for open nets and time it at the session's corner
 write_db $build_dir/$::env(ECO_OUTPUT)
-write_corner_spefs $build_dir/eco/final_out
-if {[catch {exec $::env(PYTHON) scripts/spef_open_nets.py $build_dir/eco/final_out.spef \
-        > $build_dir/eco/final_out_open.txt} message]} {
-    error "eco: the open-net check could not read $build_dir/eco/final_out.spef: $message"
-}
-set still_open [read_open_nets $build_dir/eco/final_out_open.txt]
-if {[llength $still_open]} {
-    file delete $build_dir/$::env(ECO_OUTPUT)
-    error "eco: [llength $still_open] nets are still open after the last session: [join $still_open {, }]"
-}
-read_spef $build_dir/eco/final_out_$flow_corner.spef
-set report_stage eco_final
-source flow/timing_report.tcl
-puts "eco: final worst setup slack [dict get $worst_slack setup] ns, hold slack [dict get $worst_slack hold] ns\
-    at $flow_scene"

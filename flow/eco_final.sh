@@ -7,6 +7,8 @@
 # more in the same test), so the result is extracted in a session of its own and checked for open nets
 # (scripts/spef_open_nets.py); flow/eco_finish.tcl routes only the open nets again and repairs antennas, and
 # the check runs again, up to 3 such passes. The stage fails if a net is still open after them.
+# The Makefile leaves this session out unless ECO_FINAL=1: in its test on run 023's layout, with only the open
+# trunks routed again in each pass, the open trunks went from 9 to 1 to 5 and the test was stopped.
 # Run from the project's root: flow/eco_final.sh BUILD_DIR, with OPENROAD and PYTHON in the environment.
 set -o pipefail
 build=$1

@@ -43,8 +43,22 @@ foreach net [$block getNets] {
 }
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Route the open nets again, and only those
+# Route the open nets again
+# Routing only the open trunks again left other trunks open in run 023's test (9 open, then 1, then 5), while
+# the antenna sessions' route of all 18 trunks from scratch has left none open. So when a trunk is open, every
+# trunk is routed again from scratch, as there; other open nets are routed again alone.
 set open_nets [read_open_nets $::env(ECO_OPEN)]
+set open_trunk 0
+foreach name $open_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]] }
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} { set open_trunk 1 }
+}
+if {$open_trunk} {
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getName] ni $open_nets} { lappend open_nets [$net getName] }
+    }
+}
 set routed {}
 foreach name $open_nets {
     set net [$block findNet $name]

@@ -28,8 +28,9 @@ Metal1 at 83.0% of its limit, IR drop 0.67% on VDD and 0.48% on VSS; ``runs/023-
 ``runs/023-vdd-ir.png``, ``runs/023-vdd-em.png``, ``runs/023-vss-ir.png``, ``runs/023-vss-em.png``). The
 floorplan check passed at 53.0%, ``make em-overlay`` passed on the maps (``runs/023-map-overlay.txt``), and
 ``make bist-power`` passed (BIST 96.06 mW against the workload's 110.10 mW, ratio 0.872) with its bad case
-failing as it must (163.85 mW, every SRAM under test at once). The scan shift and the four-state reset
-simulation of the final netlist were still running when this record was written and have no result here.
+failing as it must (163.85 mW, every SRAM under test at once). The scan shift of the final netlist
+(1,883 bits over 8 chains) and its four-state reset simulation passed. ``make signoff`` failed, on
+``make clock-check`` alone.
 
 The ECO's last session
 ----------------------

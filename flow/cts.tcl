@@ -32,6 +32,32 @@ proc pin_center {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+proc distance {from to} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    return [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+}
+proc centroid {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        lassign $point x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+proc add_clock_buffer {name master x y input_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $net
+}
 
 # Take the SRAM clock pins off the register tree
 # The SRAMs get a branch of their own from the pad, so that they are clocked about 1.25 ns ahead of the
@@ -66,6 +92,112 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 300 -apply_ndr none -repair_clock_nets
 step_done "register trees"
+
+# Delay the clk_phy port registers' leaves
+# Sign-off bounds the clk_phy port registers (u_phy_cdc.input_word and input_valid, the 21 registers that
+# take phy_data, phy_line, phy_cw_start, phy_uncorr and phy_valid) to 0.5 ns of the mean of all clk_phy
+# registers at slow. The tree builder hangs them on four shallow leaves: they stood 0.37 to 0.55 ns before
+# that mean at this stage and 0.41 to 0.65 ns before it on run 023's extracted layout (runs/023-clk-phy-ports.txt).
+# One sg13g2_dlygate4sd2_1 after each such leaf brought them to -0.18 to +0.34 ns of the mean on this stage's
+# estimate, but the delay cell's weak output then drove registers up to 400 um apart (a leaf feeds both
+# groups of input registers, about 770 um and 1,160 to 1,220 um up), 0.74 ns of slew at slow on the
+# estimate. So each leaf's port registers are split into groups by place (a gap of more than 100 um in y
+# starts a new group), and each group gets a sg13g2_dlygate4sd2_1 (0.30 to 0.41 ns at slow in the kit's
+# Liberty) driving a sg13g2_buf_8 (about 0.1 ns), both at the group's centroid, so the long wire stays on
+# the leaf buffer's net and each buffer drives only its group. The later capture gives the input setup
+# paths (0.026 ns at slow in run 023) that time, and the hold stage's repair at fast takes it back from
+# their hold.
+set phy_port_leaves [dict create]
+set phy_port_count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_core\.u_phy_cdc\.(input_word\\?\[\d+\\?\]|input_valid)\$} [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { error "cts: [$inst getName] has no clock pin on a net" }
+    dict lappend phy_port_leaves [[$clock_pin getNet] getName] $clock_pin
+    incr phy_port_count
+}
+if {$phy_port_count != 21} { error "cts: expected 21 clk_phy port registers, found $phy_port_count" }
+set phy_group_index 0
+dict for {leaf_name port_pins} $phy_port_leaves {
+    set leaf_net [$block findNet $leaf_name]
+    # Group the pins by y
+    set sorted [lsort -integer -index 2 [lmap pin $port_pins {list $pin {*}[pin_center $pin]}]]
+    set groups {}
+    set group {}
+    set last_y ""
+    foreach member $sorted {
+        set y [lindex $member 2]
+        if {$last_y ne "" && $y - $last_y > [ord::microns_to_dbu 100.0]} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $member
+        set last_y $y
+    }
+    lappend groups $group
+    foreach group $groups {
+        set name clk_phy_port_delay_$phy_group_index
+        set point [centroid [lmap member $group {lrange $member 1 2}]]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd2_1] $name]
+        set delayed_net [odb::dbNet_create $block ${name}ed]
+        $delayed_net setSigType CLOCK
+        [$delay findITerm A] connect $leaf_net
+        [$delay findITerm X] connect $delayed_net
+        $delay setLocation {*}$point
+        $delay setPlacementStatus PLACED
+        set group_net [add_clock_buffer clk_phy_port_buffer_$phy_group_index sg13g2_buf_8 {*}$point $delayed_net]
+        foreach member $group {
+            [lindex $member 0] disconnect
+            [lindex $member 0] connect $group_net
+        }
+        foreach inst [list $delay [$block findInst clk_phy_port_buffer_$phy_group_index]] {
+            [$inst findITerm VDD] connect [$block findNet VDD]
+            [$inst findITerm VSS] connect [$block findNet VSS]
+            set_dont_touch [get_cells [$inst getName]]
+        }
+        puts [format "cts: %d clk_phy port registers of %s behind %s and clk_phy_port_buffer_%d at (%.0f, %.0f) um" \
+            [llength $group] $leaf_name $name $phy_group_index {*}[lmap c $point {ord::dbu_to_microns $c}]]
+        incr phy_group_index
+    }
+}
+
+# Move far top-tree buffers to their loads
+# The tree builder leaves some buffers of the top tree's last level far from the leaf buffers and registers
+# they drive, where the SRAMs leave no rows: in runs 019, 022 and 023 clkbuf_8_253__f stood 337 um below its
+# loads beside line 2's frame FIFO SRAM, and the register on that net saw 248.2 ps at typical against the
+# 150 ps clock slew limit. Each such buffer whose loads' centroid lies more than 250 um away moves to that
+# centroid with its dummy loads (clkload*), so the long wire lies before it, on its parent's stronger
+# net, and detailed placement legalizes it. Its parent's net already reaches its siblings.
+set moved_buffers 0
+foreach net [$block getNets] {
+    if {![regexp {^clknet_\d+_\d+__leaf_} [$net getName]]} continue
+    set driver ""
+    set loads {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            if {[string match clkload* [[$iterm getInst] getName]]} {
+                lappend dummies [$iterm getInst]
+            } else {
+                lappend loads [pin_center $iterm]
+            }
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    set target [centroid $loads]
+    set from [pin_center [$driver findITerm X]]
+    if {[distance $from $target] <= [ord::microns_to_dbu 250.0]} continue
+    puts [format "cts: %s moves %.0f um to its %d loads" [$driver getName] \
+        [ord::dbu_to_microns [distance $from $target]] [llength $loads]]
+    foreach inst [concat [list $driver] $dummies] {
+        $inst setLocation {*}$target
+        $inst setPlacementStatus PLACED
+    }
+    incr moved_buffers
+}
+puts "cts: $moved_buffers top-tree buffers moved to their loads"
 
 # Delay the register trees behind one delay cell
 # The built trees reach the registers 2.59 ns from the pad on the mean and 2.98 ns at most at the slow
@@ -110,22 +242,6 @@ puts "cts: [llength $register_roots] register tree roots behind clk_core_registe
 # to the two groups make up the difference in wire length between the groups. In run 014 the branch was
 # a chain to each group's centre with the leaves fanned out from there, and its 16 pins spread from
 # 1.453 to 2.062 ns at slow on the extracted layout.
-proc add_clock_buffer {name master x y input_net} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block "${name}_out"]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm X] connect $net
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    return $net
-}
-proc distance {from to} {
-    lassign $from from_x from_y
-    lassign $to to_x to_y
-    return [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-}
 # Find the point a given length along the L-shaped route from one point to another, x first
 proc point_along {from to along} {
     lassign $from from_x from_y
@@ -148,16 +264,6 @@ proc add_clock_chain {name from to input_net {count 0}} {
 }
 proc chain_count {length} {
     return [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 1000.0]))))}]
-}
-proc centroid {points} {
-    set sum_x 0
-    set sum_y 0
-    foreach point $points {
-        lassign $point x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
 # Split the SRAMs into the west column and the north group
@@ -267,19 +373,30 @@ foreach group {west north} top [list $west_top $north_top] mids [list $west_mids
 # run 014, against sign-off's 1.2 ns. sg13g2_dlygate4sd3_1 is at least 0.28 ns slower at slow in the
 # kit's Liberty, which brings the divider under 1.2 ns. It takes the same time from out_ready's setup in
 # function mode, which counts from the out_clk pin.
+# Runs 022 and 023 still had the divider 1.372 ns before the others' mean in shift mode, as clk_core's
+# registers came later behind the clock gates, and hold at fast 0.011 ns short on the scan path that the
+# divider launches (u_sched.out_clk_reg to u_line0.u_rbuf.u_ram1.rdata[9]). A second delay cell,
+# sg13g2_dlygate4sd2_1 (0.30 to 0.41 ns at slow, 0.14 to 0.19 ns at fast in the kit's Liberty), aims the
+# divider at about 1.0 ns before that mean and gives that scan path its hold. It costs out_ready's setup
+# (0.688 ns at slow in run 023) the same time, and output hold at fast (0.135 ns at out_data[0] in run
+# 023) up to 0.19 ns, which the hold stage repairs at the output ports as before.
 set divider_chain_net [add_clock_chain clk_core_divider $root_point [pin_center $divider_clock] $sram_root_net]
-set divider_delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] clk_core_divider_delay]
-set divider_net [odb::dbNet_create $block clk_core_divider_delayed]
-$divider_net setSigType CLOCK
-[$divider_delay findITerm A] connect $divider_chain_net
-[$divider_delay findITerm X] connect $divider_net
 lassign [pin_center $divider_clock] divider_x divider_y
-$divider_delay setLocation $divider_x $divider_y
-$divider_delay setPlacementStatus PLACED
+set divider_net $divider_chain_net
+foreach {delay_name delay_master} {clk_core_divider_delay sg13g2_dlygate4sd3_1 clk_core_divider_delay_2 sg13g2_dlygate4sd2_1} {
+    set divider_delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $delay_name]
+    set delayed_net [odb::dbNet_create $block [string map {_delay _delayed} $delay_name]]
+    $delayed_net setSigType CLOCK
+    [$divider_delay findITerm A] connect $divider_net
+    [$divider_delay findITerm X] connect $delayed_net
+    $divider_delay setLocation $divider_x $divider_y
+    $divider_delay setPlacementStatus PLACED
+    [$divider_delay findITerm VDD] connect [$block findNet VDD]
+    [$divider_delay findITerm VSS] connect [$block findNet VSS]
+    set_dont_touch [get_cells $delay_name]
+    set divider_net $delayed_net
+}
 $divider_clock connect $divider_net
-[$divider_delay findITerm VDD] connect [$block findNet VDD]
-[$divider_delay findITerm VSS] connect [$block findNet VSS]
-set_dont_touch [get_cells clk_core_divider_delay]
 
 # Split tree nets that drive more than 8 pins
 # The tree builder left the root buffer of each small gated tree (the PTM-TC queue entries, the reorder

@@ -367,6 +367,29 @@ foreach group {west north} top [list $west_top $north_top] mids [list $west_mids
     puts "cts: $group SRAM subtree: $leaf_index leaves"
 }
 
+# Delay the north group behind a delay cell at its chain's first buffer
+# Equal wire lengths did not give equal delays. On run 023's extracted layout at slow, the west leaves'
+# inputs came 0.09 to 0.15 ns after their middle buffers' outputs (560 to 930 um of wire, the longest
+# where the PHY synchronizer's fence pushed clk_core_sram_west_mid_0 184 um off its leaves' centre), and
+# the west leaves, on those slower edges and each loading two SRAMs' clock pins along a channel, took 0.20
+# to 0.23 ns against the north leaves' 0.11 ns. So the north SRAM clock pins came at 1.795 to 1.798 ns and
+# the west ones at 1.965 to 2.054 ns, a spread of 0.259 ns against the 0.15 ns bound; the placement
+# estimate gave the same order at 0.03 to 0.07 ns. One sg13g2_dlygate4sd1_1 (0.22 ns at slow for a
+# light load in the kit's Liberty, 0.10 ns at fast) ahead of clk_core_sram_north_chain_1, beside it,
+# brings the north pins to about 2.02 ns, inside the west ones' range. It takes the same time from the
+# north SRAMs' hold at their inputs (0.262 ns at fast in run 023) and gives it to their write setup.
+set north_first [$block findInst clk_core_sram_north_chain_1]
+if {$north_first eq "NULL"} { error "cts: no clk_core_sram_north_chain_1" }
+set north_first_input [$north_first findITerm A]
+set north_delay_net [add_clock_buffer clk_core_sram_north_delay sg13g2_dlygate4sd1_1 \
+    {*}[$north_first getLocation] [$north_first_input getNet]]
+$north_first_input disconnect
+$north_first_input connect $north_delay_net
+set north_delay [$block findInst clk_core_sram_north_delay]
+[$north_delay findITerm VDD] connect [$block findNet VDD]
+[$north_delay findITerm VSS] connect [$block findNet VSS]
+set_dont_touch [get_cells clk_core_sram_north_delay]
+
 # Chain from the root to the divider, and a delay cell beside the divider
 # In shift mode the divider is one of clk_core's port registers. Behind the smallest delay cell
 # (sg13g2_dlygate4sd1_1, 0.26 ns at slow) it was clocked 1.432 ns before the mean of the others at slow in

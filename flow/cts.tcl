@@ -161,6 +161,51 @@ dict for {leaf_name port_pins} $phy_port_leaves {
     }
 }
 
+# Hang each clock gate on the nearest leaf of its level
+# The tree builder clusters the clock gates (sg13g2_slgcp_1) of the top tree with a poor sense of place:
+# on run 023's layout u_line1.u_rbuf.u_buffer_gate hung on clkbuf_leaf_54_core_clk_core 650 um away,
+# clustered with line 0's lane gates, while two sibling leaves stood within 120 um of it. Its 64 registers
+# were clk_core's latest, at 3.935 ns at slow against the 3.5 ns bound (runs/023-clk-core-latest.txt). Each
+# gate whose own leaf stands more than 100 um further than a sibling leaf (a buffer on the same parent net,
+# so the same depth) moves to that sibling, within the fanout limit of 8.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set leaf_net [$clock_pin getNet]
+    set leaf ""
+    foreach iterm [$leaf_net getITerms] { if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] } }
+    if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+    set parent_net [[$leaf findITerm A] getNet]
+    set gate_point [pin_center $clock_pin]
+    set best $leaf
+    set best_distance [distance $gate_point [pin_center [$leaf findITerm X]]]
+    set own_distance $best_distance
+    foreach iterm [$parent_net getITerms] {
+        set sibling [$iterm getInst]
+        if {![$iterm isInputSignal] || $sibling eq $leaf} continue
+        if {![string match sg13g2_buf_* [[$sibling getMaster] getName]]} continue
+        set sibling_net [[$sibling findITerm X] getNet]
+        if {$sibling_net eq "NULL"} continue
+        set loads 0
+        foreach load [$sibling_net getITerms] { if {[$load isInputSignal]} { incr loads } }
+        if {$loads >= 8} continue
+        set sibling_distance [distance $gate_point [pin_center [$sibling findITerm X]]]
+        if {$sibling_distance < $best_distance} {
+            set best $sibling
+            set best_distance $sibling_distance
+        }
+    }
+    if {$best eq $leaf || $own_distance - $best_distance <= [ord::microns_to_dbu 100.0]} continue
+    $clock_pin disconnect
+    $clock_pin connect [[$best findITerm X] getNet]
+    puts [format "cts: %s from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$leaf getName] \
+        [ord::dbu_to_microns $own_distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr moved_gates
+}
+puts "cts: $moved_gates clock gates moved to a nearer leaf"
+
 # Move far top-tree buffers to their loads
 # The tree builder leaves some buffers of the top tree's last level far from the leaf buffers and registers
 # they drive, where the SRAMs leave no rows: in runs 019, 022 and 023 clkbuf_8_253__f stood 337 um below its

@@ -419,14 +419,18 @@ foreach group {west north} top [list $west_top $north_top] mids [list $west_mids
 # the west leaves, on those slower edges and each loading two SRAMs' clock pins along a channel, took 0.20
 # to 0.23 ns against the north leaves' 0.11 ns. So the north SRAM clock pins came at 1.795 to 1.798 ns and
 # the west ones at 1.965 to 2.054 ns, a spread of 0.259 ns against the 0.15 ns bound; the placement
-# estimate gave the same order at 0.03 to 0.07 ns. One sg13g2_dlygate4sd1_1 (0.22 ns at slow for a
-# light load in the kit's Liberty, 0.10 ns at fast) ahead of clk_core_sram_north_chain_1, beside it,
-# brings the north pins to about 2.02 ns, inside the west ones' range. It takes the same time from the
-# north SRAMs' hold at their inputs (0.262 ns at fast in run 023) and gives it to their write setup.
+# estimate gave the same order at 0.03 to 0.07 ns. In run 024 one sg13g2_dlygate4sd1_1 ahead of
+# clk_core_sram_north_chain_1 took 0.30 ns on the extracted layout, not the 0.22 ns of its Liberty at a light
+# load, and put the north pins at 2.144 to 2.147 ns against the west ones' 1.910 to 2.025 ns (spread 0.238 ns).
+# Timing run 024's final layout and parasitics with that cell swapped (scripts/clock_paths.tcl's timer
+# setup, slow corner) put the north pins at 2.036 to 2.039 ns behind sg13g2_buf_1, 1.982 to 1.985 ns behind
+# sg13g2_buf_2 and 1.978 to 1.981 ns behind sg13g2_buf_4 (runs/025-north-delay.txt). sg13g2_buf_2 puts
+# them in the middle of the west ones' range, a spread of 0.115 ns, and gives the north SRAMs' input hold
+# back most of the delay cell's time.
 set north_first [$block findInst clk_core_sram_north_chain_1]
 if {$north_first eq "NULL"} { error "cts: no clk_core_sram_north_chain_1" }
 set north_first_input [$north_first findITerm A]
-set north_delay_net [add_clock_buffer clk_core_sram_north_delay sg13g2_dlygate4sd1_1 \
+set north_delay_net [add_clock_buffer clk_core_sram_north_delay sg13g2_buf_2 \
     {*}[$north_first getLocation] [$north_first_input getNet]]
 $north_first_input disconnect
 $north_first_input connect $north_delay_net
@@ -465,6 +469,36 @@ foreach {delay_name delay_master} {clk_core_divider_delay sg13g2_dlygate4sd3_1 c
     set divider_net $delayed_net
 }
 $divider_clock connect $divider_net
+
+# Feed the PHY clock mux's clk_core input from the SRAM root
+# In test mode the PHY clock mux passes clk_core to the clk_phy tree. The tree builder hung its clk_core
+# input on a leaf of the register tree (clkbuf_leaf_51_core_clk_core, 3.044 ns at slow on run 024's extracted
+# layout), behind the register delay cell and 12 buffer levels, so in shift mode the clk_phy registers came
+# after the whole register tree: u_phy_cdc.input_word at up to 5.017 ns against the clk_core port
+# registers' mean of 3.323 ns (port skew 1.694 ns against 1.2 ns), and the scan inputs phy_data[7:0],
+# which count from the clk_core pin, missed hold at their D pins by 0.195 ns at fast (runs/024-shift-hold.txt).
+# In function mode the clk_phy tree took 0.53 ns through the mux and 1.26 ns from the mux to those
+# registers. A chain from the SRAM root (0.80 ns at slow) to the mux and one sg13g2_dlygate4sd1_1 beside it
+# put the mux input near 1.3 ns, the clk_phy registers near 3.1 ns in shift mode: just before clk_core's
+# mean, so that the scan and synchronizer paths between the two trees need little hold delay either way.
+# Function and BIST mode select the phy_clk pad and do not change.
+set phy_mux [$block findInst u_core.u_clkrst.u_phy_clock_mux.u_cell]
+if {$phy_mux eq "NULL"} { error "cts: no PHY clock mux u_core.u_clkrst.u_phy_clock_mux.u_cell" }
+set phy_mux_input [$phy_mux findITerm A1]
+if {![string match clknet_* [[$phy_mux_input getNet] getName]]} {
+    error "cts: the PHY clock mux's clk_core input is on [[$phy_mux_input getNet] getName], not a register tree net"
+}
+set phy_mux_old_net [[$phy_mux_input getNet] getName]
+set phy_mux_net [add_clock_chain clk_core_phy_mux $root_point [pin_center $phy_mux_input] $sram_root_net]
+lassign [pin_center $phy_mux_input] phy_mux_x phy_mux_y
+set phy_mux_net [add_clock_buffer clk_core_phy_mux_delay sg13g2_dlygate4sd1_1 $phy_mux_x $phy_mux_y $phy_mux_net]
+set phy_mux_delay [$block findInst clk_core_phy_mux_delay]
+[$phy_mux_delay findITerm VDD] connect [$block findNet VDD]
+[$phy_mux_delay findITerm VSS] connect [$block findNet VSS]
+set_dont_touch [get_cells clk_core_phy_mux_delay]
+$phy_mux_input disconnect
+$phy_mux_input connect $phy_mux_net
+puts "cts: PHY clock mux's clk_core input moved from $phy_mux_old_net to a chain from clk_core_sram_root"
 
 # Split tree nets that drive more than 8 pins
 # The tree builder left the root buffer of each small gated tree (the PTM-TC queue entries, the reorder
@@ -527,7 +561,7 @@ foreach iterm [concat [$core_net getITerms] [$register_delay_net getITerms]] {
     }
 }
 foreach net [$block getNets] {
-    if {[regexp {^clk_core_(sram_.*_(chain_\d+|mid_\d)|divider_chain_\d+)_out$} [$net getName]]} {
+    if {[regexp {^clk_core_(sram_.*_(chain_\d+|mid_\d)|divider_chain_\d+|phy_mux_chain_\d+)_out$} [$net getName]]} {
         lappend trunk_nets $net
     }
 }

@@ -126,6 +126,96 @@ if {$flow_corner eq "slow"} {
         incr upsized
     }
     puts "eco: $upsized capacitance drivers upsized"
+
+    # Buffer the nets that still miss slew or capacitance halfway along
+    # Run 024 kept two such nets after this session: _66798_/Y (sg13g2_nor2_2, no larger size) drove 385.1 fF
+    # over 1,020 um to one buffer, and _67024_/Y (sg13g2_nand3_1) 2.643 ns of slew over 780 um to two gates and
+    # the four diodes that the routing stage's antenna repair put beside them. Each such net gets one
+    # sg13g2_buf_8 halfway from its driver to its loads' centre, on the first point along that line (from the
+    # middle outwards) that no macro or pad covers, and the buffer drives every load, diodes included. Unlike
+    # repair_design in run 016, this adds one buffer a net, on nets named by the timer.
+    sta::with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    set miss_nets {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> inst_name pin_name slack]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]] }
+        if {$inst eq "NULL"} { error "eco: slew or capacitance miss at $inst_name/$pin_name names no instance" }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $inst_name/$pin_name" }
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
+            puts "eco: $inst_name/$pin_name slack $slack on [$net getName], a pad, trunk or dont-touch net, left"
+            continue
+        }
+        if {[lsearch -exact $miss_nets $net] < 0} { lappend miss_nets $net }
+    }
+    proc centroid {points} {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    }
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} { lappend macro_boxes [$inst getBBox] }
+    }
+    set core_box [$block getCoreArea]
+    set halo [ord::microns_to_dbu 20.0]
+    set buffered 0
+    foreach net $miss_nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || [llength $loads] == 0} { error "eco: [$net getName] has no driver or no load" }
+        if {[[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] isPad]} {
+            puts "eco: [$net getName] is driven by a macro or pad, left"
+            continue
+        }
+        set points {}
+        foreach iterm $loads {
+            set box [$iterm getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set box [$driver getBBox]
+        set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set to [centroid $points]
+        set spot ""
+        foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
+            set x [expr {int([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}]
+            set y [expr {int([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]
+            set x [expr {min(max($x, [$core_box xMin]), [$core_box xMax] - 10000)}]
+            set y [expr {min(max($y, [$core_box yMin]), [$core_box yMax] - 10000)}]
+            set covered 0
+            foreach macro $macro_boxes {
+                if {$x > [$macro xMin] - $halo && $x < [$macro xMax] + $halo &&
+                    $y > [$macro yMin] - $halo && $y < [$macro yMax] + $halo} { set covered 1; break }
+            }
+            if {!$covered} { set spot [list $x $y $fraction]; break }
+        }
+        if {$spot eq ""} { puts "eco: [$net getName] has no free point between its driver and loads, left"; continue }
+        set name eco_split_[incr buffered]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+        set split_net [odb::dbNet_create $block ${name}_out]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $split_net
+        [$buffer findITerm VDD] connect [$block findNet VDD]
+        [$buffer findITerm VSS] connect [$block findNet VSS]
+        $buffer setLocation [lindex $spot 0] [lindex $spot 1]
+        $buffer setPlacementStatus PLACED
+        puts [format "eco: %s split by %s at %.0f,%.0f (%.2f of the way to %d loads)" [$net getName] $name \
+            [ord::dbu_to_microns [lindex $spot 0]] [ord::dbu_to_microns [lindex $spot 1]] [lindex $spot 2] [llength $loads]]
+    }
+    puts "eco: $buffered nets buffered halfway"
 }
 
 if {$flow_corner eq "slow" && $setup_slack < 0.0} {

@@ -313,9 +313,12 @@ slit_width = int(round(0.5 / layout.dbu))
 fill_space = int(round(0.42 / layout.dbu))
 # Metal5 carries the power grid's straps and reached 61.2% over the die with a full gap fill, over the
 # kit's maximum of 60% (M5.k), while its emptiest core window had 20.2% without it: there the gap fill is
-# kept only in stripes 1.2 um high every 3.6 um.
+# kept only in stripes 1.2 um high. Stripes every 3.6 um left run 024's window at (1200, 1200) to (2000, 2000)
+# at 24.976% (5.938% wires, 19.037% fill) against M5Fil.h's 25%, with 47.663% over the die (27.689% wires,
+# 19.974% fill; runs/025-metal5-density.txt). Every 3.0 um scales the fill by 1.2: about 28.8% in that
+# window and 51.7% over the die.
 gap_fills = [("Metal2", 10, ["srams", "pads", "others"], None), ("Metal3", 30, ["srams", "pads", "others"], None),
-             ("Metal4", 50, ["srams", "pads", "others"], None), ("Metal5", 67, ["pads", "others"], (1.2, 3.6))]
+             ("Metal4", 50, ["srams", "pads", "others"], None), ("Metal5", 67, ["pads", "others"], (1.2, 3.0))]
 gap_cell = layout.create_cell("fill_gaps")
 for name, number, kinds, stripes in gap_fills:
     layers = [layout.find_layer(number, datatype) for datatype in (0, 23)]

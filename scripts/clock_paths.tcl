@@ -46,6 +46,12 @@ proc print_path {sink} {
         foreach input $inputs {
             if {[regexp {/(A|CLK|p2c|pad)$} [get_full_name $input]]} { set clock_input $input }
         }
+        # A clock mux passes the clock on whichever input carries one in the mode (A1 in test mode)
+        if {[catch {arrival [get_full_name $clock_input]}]} {
+            foreach input $inputs {
+                if {![catch {arrival [get_full_name $input]}]} { set clock_input $input; break }
+            }
+        }
         set db_inst [sta::sta_to_db_inst $inst]
         set place [lmap coordinate [$db_inst getLocation] {expr {$coordinate / 1000}}]
         set loads [expr {[llength [get_pins -of_objects $net]] - 1}]

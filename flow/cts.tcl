@@ -244,15 +244,25 @@ foreach net [$block getNets] {
 }
 puts "cts: $moved_buffers top-tree buffers moved to their loads"
 
-# Delay the register trees behind one delay cell
+# Delay the gates' tree and the ungated registers' tree, each behind a chain of its own
 # The built trees reach the registers 2.59 ns from the pad on the mean and 2.98 ns at most at the slow
-# corner, and the SRAM branch 1.91 ns, a lead of 0.67 ns. A delay cell ahead of the register tree's root
-# moves the lead into 1.0 to 1.5 ns and keeps the latest register under 3.5 ns: sg13g2_dlygate4sd1_1 gave
-# 0.26 ns (lead 0.95 ns, latest register 3.24 ns). With sg13g2_dlygate4sd2_1, run 012's extracted layout
-# had a lead of 0.973 ns and its latest register at 2.980 ns (flow/clock_report.tcl on the final database),
-# so sg13g2_dlygate4sd3_1, about 0.28 ns slower at the slow corner in the kit's Liberty, aims at 1.25 ns
-# with the latest register near 3.26 ns. Placement estimates read the latest register about 0.5 ns later
-# than the extracted layout in run 012.
+# corner, and the SRAM branch 1.91 ns, a lead of 0.67 ns. A delay ahead of the register trees moves the lead
+# into 1.0 to 1.5 ns. Up to run 025 one sg13g2_dlygate4sd3_1 (0.82 ns at slow) fed both trees that the tree
+# builder makes from clk_core: the clock gates' tree (clkbuf_0_core_clk_core) and the ungated registers'
+# tree (clkbuf_regs_0_clk_core). On run 025's extracted layout at slow the lead was 1.281 ns, but the
+# ungated registers ended at 3.576 ns and the gated ones at 3.713 ns, against the 3.5 ns bound: six buffer
+# levels, the gate and two buffers after it put the gated registers later than the ungated tree's twelve
+# levels. So each tree gets its own chain from the pad net, both at the first root's place:
+# - the ungated registers' tree: sg13g2_dlygate4sd2_1 and sg13g2_buf_1 (ungated registers at 3.293 ns mean
+#   and 3.470 ns at most on this stage's estimate of run 025's placement, against 3.469 and 3.646 ns);
+# - the gates' tree: sg13g2_dlygate4sd2_1, sg13g2_buf_1 and a sg13g2_buf_16 for the wire to the tree's root
+#   (gated registers at 3.245 ns mean and 3.567 ns at most on the estimate, with the large gated trees
+#   rebuilt below, against 3.505 and 3.890 ns).
+# On that estimate the lead is 0.933 ns. Run 025's extracted layout read the lead 0.144 ns above its
+# estimate, the latest ungated register 0.070 ns and the latest gated one 0.177 ns under theirs, which puts
+# this tree near a lead of 1.08 ns and its latest register near 3.40 ns. The estimate moved the latest
+# ungated register by up to 0.07 ns between variants that did not touch its chain, so finer steps were not
+# taken (runs/027-tree-experiments.txt).
 set register_roots {}
 foreach iterm [$core_net getITerms] {
     set inst [$iterm getInst]
@@ -260,26 +270,33 @@ foreach iterm [$core_net getITerms] {
         lappend register_roots $iterm
     }
 }
-if {[llength $register_roots] == 0} { error "cts: no register tree root on [$core_net getName]" }
-set register_delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] clk_core_register_delay]
-set register_delay_net [odb::dbNet_create $block clk_core_register_delayed]
-$register_delay_net setSigType CLOCK
-[$register_delay findITerm A] connect $core_net
-[$register_delay findITerm X] connect $register_delay_net
-lassign [pin_center [lindex $register_roots 0]] root_x root_y
-$register_delay setLocation $root_x $root_y
-$register_delay setPlacementStatus PLACED
-set root_names {}
-foreach iterm $register_roots {
-    $iterm disconnect
-    $iterm connect $register_delay_net
-    lappend root_names [[$iterm getInst] getName]
+if {[llength $register_roots] != 1} {
+    error "cts: expected one register tree root on [$core_net getName], found [llength $register_roots]"
 }
-# Tie its supplies here, since global_connect passes over dont-touch instances
-[$register_delay findITerm VDD] connect [$block findNet VDD]
-[$register_delay findITerm VSS] connect [$block findNet VSS]
-set_dont_touch [get_cells clk_core_register_delay]
-puts "cts: [llength $register_roots] register tree roots behind clk_core_register_delay: $root_names"
+set register_root [[lindex $register_roots 0] getInst]
+set gate_root [$block findInst clkbuf_0_core_clk_core]
+if {$gate_root eq "NULL" || [[$gate_root findITerm A] getNet] ne [[$register_root findITerm X] getNet]} {
+    error "cts: clkbuf_0_core_clk_core is not a load of [$register_root getName]"
+}
+lassign [pin_center [lindex $register_roots 0]] root_x root_y
+set register_delay_net [add_clock_buffer clk_core_register_delay sg13g2_dlygate4sd2_1 $root_x $root_y $core_net]
+set register_chain_net [add_clock_buffer clk_core_register_buffer sg13g2_buf_1 $root_x $root_y $register_delay_net]
+[lindex $register_roots 0] disconnect
+[lindex $register_roots 0] connect $register_chain_net
+set gate_delay_net [add_clock_buffer clk_core_gate_delay sg13g2_dlygate4sd2_1 $root_x $root_y $core_net]
+set gate_buffer_net [add_clock_buffer clk_core_gate_buffer sg13g2_buf_1 $root_x $root_y $gate_delay_net]
+set gate_chain_net [add_clock_buffer clk_core_gate_driver sg13g2_buf_16 $root_x $root_y $gate_buffer_net]
+[$gate_root findITerm A] disconnect
+[$gate_root findITerm A] connect $gate_chain_net
+# Tie the supplies here, since global_connect passes over dont-touch instances
+foreach name {clk_core_register_delay clk_core_register_buffer clk_core_gate_delay clk_core_gate_buffer clk_core_gate_driver} {
+    set inst [$block findInst $name]
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    set_dont_touch [get_cells $name]
+}
+puts "cts: [$register_root getName] behind clk_core_register_delay and clk_core_register_buffer,\
+    clkbuf_0_core_clk_core behind clk_core_gate_delay, clk_core_gate_buffer and clk_core_gate_driver"
 
 # Build the SRAM branch
 # The tree builder cannot be run a second time in one session (CTS-0065), so the branch is built here as a
@@ -500,6 +517,90 @@ $phy_mux_input disconnect
 $phy_mux_input connect $phy_mux_net
 puts "cts: PHY clock mux's clk_core input moved from $phy_mux_old_net to a chain from clk_core_sram_root"
 
+# Rebuild the large gated trees with one level of leaves
+# The tree builder gives each clock gate's net a tree of its own. For the 64-register gates (the PTM-TC
+# queue entries and the reorder buffers' buffer gates) it built a root, 16 leaves of 4 registers and, after
+# the split below, a level of sg13g2_buf_8 between them: three buffers after the gate. On run 025's
+# extracted layout at slow those 20 gates' 1,280 registers were clk_core's latest, up to 3.713 ns against
+# the 3.5 ns bound, while the ungated register tree ended at 3.576 ns. Each gate's registers (more than 8 and
+# at most 64, every load a register's clock pin) are split by recursive bisection along the longer side
+# into groups of at most 8, each behind a sg13g2_buf_16 at its centre, all driven by the gate's root
+# buffer: two buffers after the gate, within the kit's fanout limit of 8 at each.
+proc bisect_pins {points} {
+    set count [llength $points]
+    if {$count <= 8} { return [list $points] }
+    set groups [expr {int(ceil($count / 8.0))}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set first [expr {int(round($count * ($groups / 2) / double($groups)))}]
+    return [concat [bisect_pins [lrange $sorted 0 [expr {$first - 1}]]] [bisect_pins [lrange $sorted $first end]]]
+}
+set rebuilt_gates 0
+set gate_index 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gate_net [[$inst findITerm GCLK] getNet]
+    if {$gate_net eq "NULL"} continue
+    set gate_loads {}
+    foreach iterm [$gate_net getITerms] { if {[$iterm isInputSignal]} { lappend gate_loads $iterm } }
+    if {[llength $gate_loads] != 1} continue
+    set root [[lindex $gate_loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$root getMaster] getName]]} continue
+    set root_net [[$root findITerm X] getNet]
+    # The gate's tree below its root: buffers (with the tree builder's dummy loads) and register clock pins
+    set buffers {}
+    set sinks {}
+    set levels 0
+    set frontier [list $root_net]
+    set registers_only 1
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                    lappend buffers $load
+                    set load_net [[$load findITerm X] getNet]
+                    if {$load_net ne "NULL"} { lappend next $load_net }
+                } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend sinks $iterm
+                } else {
+                    set registers_only 0
+                }
+            }
+        }
+        set frontier $next
+        incr levels
+    }
+    set root_loads 0
+    foreach iterm [$root_net getITerms] { if {[$iterm isInputSignal]} { incr root_loads } }
+    if {!$registers_only || [llength $sinks] <= 8 || [llength $sinks] > 64} continue
+    if {$levels <= 2 && $root_loads <= 8} continue
+    foreach iterm $sinks { $iterm disconnect }
+    foreach buffer $buffers {
+        set buffer_net [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        if {$buffer_net ne "NULL"} { odb::dbNet_destroy $buffer_net }
+    }
+    set groups [bisect_pins [lmap iterm $sinks {list $iterm {*}[pin_center $iterm]}]]
+    set group_index 0
+    foreach group $groups {
+        set leaf_net [add_clock_buffer clkbuf_gate_${gate_index}_leaf_$group_index sg13g2_buf_16 \
+            {*}[centroid [lmap member $group {lrange $member 1 2}]] $root_net]
+        foreach member $group { [lindex $member 0] connect $leaf_net }
+        incr group_index
+    }
+    puts [format "cts: %s: %d registers on %d leaves behind %s (was %d buffers on %d levels)" [$inst getName] \
+        [llength $sinks] [llength $groups] [$root getName] [llength $buffers] [expr {$levels - 1}]]
+    incr rebuilt_gates
+    incr gate_index
+}
+puts "cts: $rebuilt_gates gated trees rebuilt with one level of leaves"
+
 # Split tree nets that drive more than 8 pins
 # The tree builder left the root buffer of each small gated tree (the PTM-TC queue entries, the reorder
 # buffers, clk_spi's registers) with 16 loads in run 010, against the kit's fanout limit of 8. Each such
@@ -553,8 +654,9 @@ puts "cts: [llength $divider_loads] divider loads behind divider_load_buffer"
 # divider to the out_clk pad. The SRAM branch's chains and middle buffers and the divider chain get
 # the same rule, which halves their wire resistance.
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
-set trunk_nets [list $core_net $out_clk_net $register_delay_net]
-foreach iterm [concat [$core_net getITerms] [$register_delay_net getITerms]] {
+set trunk_nets [list $core_net $out_clk_net $register_delay_net $gate_delay_net $gate_buffer_net]
+foreach iterm [concat [$core_net getITerms] [$register_delay_net getITerms] [$register_chain_net getITerms] \
+        [$gate_buffer_net getITerms]] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         lappend trunk_nets [[$inst findITerm X] getNet]

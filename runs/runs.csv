@@ -24,3 +24,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 023-release,e54fd29,final (release run with ECO_FINAL=0: make signoff from a clean checkout; full sign-off with --record),0.026,0,-0.011,0,0 (clean),3729564,46358
 024-release,2e63c04,final (release run: make signoff from an empty build folder, restarted at the tree stage; full sign-off with --record),0.094,0,-0.195,0,1 (M5Fil.h window 24.976% against 25%),3727774,46358
 025-release,6e3f40d,final (release run: make signoff from an empty build folder; full sign-off with --record),0.050,0,0.018,0,0 (clean),3728942,46358
+026-signoff,f13e002,final (make signoff with --record on a copy of run 025's build; no flow stage ran; SIGNOFF PASS),0.050,0,0.018,0,0 (clean),3728942,46358

@@ -73,15 +73,15 @@ Clocks
 duty cycle. In test mode ``phy_clk`` and ``spi_sclk`` are not used, because every flop runs on ``clk_core``.
 
 The FIFO entries of the PHY crossing ``u_phy_cdc`` are placed in a fence of about 359 um square east of the
-reorder column, between the first two line channels. In run 019 ``clk_phy`` reaches its latest register
-2.779 ns after the pad at slow, within the target of 3.5 ns, and spreads over 1.074 ns. Its port registers
-still lie up to 0.640 ns from their mean at slow (``u_phy_cdc.input_word[15]``), against 0.5 ns, and 11 of the
-21 miss. At typical and fast they meet, with 0.402 ns and 0.263 ns.
+reorder column, between the first two line channels. In run 027 ``clk_phy`` reaches its latest register
+2.802 ns after the pad at slow, within the target of 3.5 ns, and spreads over 1.080 ns; sign-off's clock check
+holds its port registers to their budget in every mode and corner.
 
-``clk_core`` misses its insertion target in run 019. Its latest register (``u_line1.u_rbuf.buffer_data[42]``)
-is clocked 3.935 ns after the pad at slow, against 3.5 ns. The SRAM clock pins lead the registers by
-1.326 ns and spread over 0.222 ns against 0.15 ns. Two clock pins of ``clk_core`` have more than 150 ps of
-slew at typical, the worst 248.2 ps at ``u_line2.u_ffifo.ram_write_data[7]``. Every SRAM input meets hold.
+In run 027 ``clk_core``'s latest register (``u_line0.u_rbuf.buffer_data[16]``, behind a clock gate) is clocked
+3.461 ns after the pad at slow, against 3.5 ns. The SRAM clock pins lead the registers' mean by 1.075 ns and
+spread over 0.098 ns against 0.15 ns (``runs/027-clock-tree.txt``). Every SRAM input meets hold at every
+corner in run 027's sign-off. Run 019, which the other sections of this guide quote, missed the
+insertion (3.935 ns).
 
 Board loads and timing at the pins
 ----------------------------------
@@ -405,39 +405,19 @@ back with a tool that uses it, and both ran in run 019. The LEF and Liberty in `
 Open items
 ----------
 
-The design is not signed off. The table gives the items that run 019 leaves open in ``signoff/pending``. The
-README gives the wider status, with the work toward closing them.
+The design is not signed off. In run 027, the latest run, sign-off fails on one item, which stands as a row
+in ``signoff/pending``; the README gives the wider status.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure in run 019
+     - figure in run 027
      - cause
-   * - setup at slow, function and BIST mode
-     - -0.155 ns on 2 endpoints, the PHY inputs ``phy_data[4]`` and ``phy_data[7]`` into
-       ``u_phy_cdc.input_word``
-     - Hold repair stacked delay cells on each input. ``phy_data[4]`` has seven ``sg13g2_dlygate4sd3_1``,
-       five from the hold sessions of global route at fast and typical and two from the shift-mode session of
-       the placement stage, and takes 6.4 ns at slow. The ECO's slow session, which repairs setup, is left
-       out.
    * - capacitance on logic outputs
-     - 13 pins over at slow, 2 at typical, 1 at fast, worst ``_50046_/X`` at 392.1 fF against 300 fF at slow
-     - The worst is an ``sg13g2_mux2_1`` with 4 loads spread over 360 x 360 um in line 2's frame FIFO area.
-       These logic nets have more extracted capacitance than the global-route estimate plus the repair
-       margin of 25%, and the ECO's slow session, which repairs them, is left out.
-   * - clock pin slew
-     - 2 pins over 150 ps at typical, worst 248.2 ps at ``u_line2.u_ffifo.ram_write_data[7]``
-     - A leaf buffer of the ``clk_core`` register tree (``clkbuf_8_253__f``, already an ``sg13g2_buf_16``)
-       drives a long net beside line 2's frame FIFO SRAM.
-   * - clock port skew
-     - ``clk_phy`` port registers up to 0.640 ns from their mean at slow (limit 0.5 ns, 11 of 21 over), and
-       in shift mode the ``out_clk`` divider register 1.304 ns before the mean of the ``clk_core`` port
-       registers (limit 1.2 ns)
-     - The fence of the PHY crossing brought the ``clk_phy`` figure down from run 016's 0.959 ns, and the
-       cause of the rest was not analysed. The divider's distance from the mean rose with the insertion of
-       ``clk_core``.
+     - 3 pins over 300 fF at slow in every mode, worst ``u_line2.u_ptmtc.op_data[22]`` at 333.9 fF
+     - That register drives two loads about 500 um away and was not in the ECO slow session's list on its
+       extraction; the other two are hold-repair delay cells with no larger size, each driving one load about
+       270 um away, where the slow session found no free point for a buffer.
 
-The clock check of the project (``make clock-check``) misses two further targets in run 019, as the section
-Clocks gives: the ``clk_core`` insertion of 3.935 ns against 3.5 ns and the SRAM clock spread of 0.222 ns
-against 0.15 ns. They have no row in ``signoff/pending``.
+Every other sign-off check passed in run 027, and the project's clock check passed on its layout.

@@ -1,5 +1,5 @@
 Run 026: sign-off of run 025's layout on the narrowed pending list
-=================================================================
+==================================================================
 
 What ran
 --------

@@ -99,8 +99,32 @@ if {$split_ties} {
 # strength of its own function instead, which raises its Liberty capacitance limit.
 if {$flow_corner eq "slow"} {
     set violators [sta::with_output_to_variable report { report_check_types -max_capacitance -violators }]
+    # Margin for the reroute below: in run 027 u_line2.u_ptmtc.op_data[22] (sg13g2_sdfrbpq_1) was within the
+    # limit on this session's extraction, made before the reroute, and drove 333.9 fF against 300 fF at
+    # sign-off after it. Every drive-1 cell of the slow Liberty has the 0.3 pF limit (the larger drives 0.6 pF
+    # or more), so a drive-1 driver at 0.27 pF (90% of its limit) or more takes the next size as well. The
+    # timer applies the tighter of the design's and the Liberty limit (seen on a two-cell netlist), so a
+    # design limit of 0.27 pF lists them, and one of 100 pF afterwards leaves the Liberty limits in force.
+    set_max_capacitance 0.27 [current_design]
+    sta::with_output_to_variable near_report { report_check_types -max_capacitance -violators }
+    set_max_capacitance 100 [current_design]
+    set near_lines {}
+    foreach line [split $near_report "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> inst_name pin_name slack]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]] }
+        if {$inst eq "NULL"} { error "eco: capacitance margin at $inst_name/$pin_name names no instance" }
+        if {![regexp {_1$} [[$inst getMaster] getName]]} continue
+        if {[$inst isDoNotTouch]} {
+            puts "eco: $inst_name/$pin_name within 90% of its capacitance limit, a dont-touch cell, left"
+            continue
+        }
+        if {[string first "$inst_name/$pin_name " $report] >= 0} continue
+        lappend near_lines $line
+    }
+    puts "eco: [llength $near_lines] drive-1 drivers at 90% of their capacitance limit or more"
     set upsized 0
-    foreach line [split $report "\n"] {
+    foreach line [concat [split $report "\n"] $near_lines] {
         if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> inst_name pin_name slack]} continue
         # The timer prints names without the database's escapes: run 021's step found no instance for the
         # flop outputs whose names hold brackets (op_data[11] and others), and passed over them.
@@ -186,7 +210,7 @@ if {$flow_corner eq "slow"} {
         set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         set to [centroid $points]
         set spot ""
-        foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
+        foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8 0.15 0.1 0.05} {
             set x [expr {int([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}]
             set y [expr {int([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]
             set x [expr {min(max($x, [$core_box xMin]), [$core_box xMax] - 10000)}]
@@ -198,7 +222,13 @@ if {$flow_corner eq "slow"} {
             }
             if {!$covered} { set spot [list $x $y $fraction]; break }
         }
-        if {$spot eq ""} { puts "eco: [$net getName] has no free point between its driver and loads, left"; continue }
+        # Run 027 left two hold cells (sg13g2_dlygate4sd3_1, no larger size) at 317.8 and 304.0 fF, each with
+        # one load about 270 um away behind a macro: no point of the line was free. The buffer then goes at the
+        # driver, where a standard cell stands, and drives the whole wire (sg13g2_buf_8: 2.4 pF limit at slow).
+        if {$spot eq ""} {
+            puts "eco: [$net getName] has no free point between its driver and loads, buffered at the driver"
+            set spot [list [lindex $from 0] [lindex $from 1] 0.0]
+        }
         set name eco_split_[incr buffered]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
         set split_net [odb::dbNet_create $block ${name}_out]

@@ -90,13 +90,14 @@ First review
    * - R11
      - A 1.0 ns SRAM clock lead leaves -0.06 to +0.02 ns of hold at the SRAM inputs at slow.
      - medium
-     - The lead is 1.0 to 1.5 ns at slow (about 1.25 ns up to run 026, 1.075 ns in run 027; 0.6 ns at fast in
-       run 019), with delay cells only where it falls short.
+     - The lead is 1.0 to 1.5 ns at slow (about 1.25 ns up to run 026, 1.075 ns in run 027, 1.074 ns in run
+       029; 0.6 ns at fast in run 019), with delay cells only where it falls short.
      - sign-off hold at the SRAM inputs and the clock-lead report: in run 019 the lead is 1.326 ns at slow with
        extracted parasitics and the SRAM clock pins spread over 0.222 ns (``make clock-check``, whose bound of
        0.15 ns is missed), and every SRAM input meets hold at every corner. Run 014 had missed by 0.165 ns at
-       fast at ``u_line0.u_rbuf.u_ram0``, the SRAM branch's latest clock pin then. In run 027
-       the lead is 1.075 ns at slow and the spread 0.098 ns (``make clock-check`` passes), and every SRAM input meets hold at every corner
+       fast at ``u_line0.u_rbuf.u_ram0``, the SRAM branch's latest clock pin then. In run 029
+       the lead is 1.074 ns at slow and the spread 0.097 ns (``make clock-check`` passes), and every SRAM input
+       meets hold at every corner
    * - R12
      - The 10-cycle release limit was counted from the steering register, one cycle late.
      - low

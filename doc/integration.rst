@@ -73,14 +73,14 @@ Clocks
 duty cycle. In test mode ``phy_clk`` and ``spi_sclk`` are not used, because every flop runs on ``clk_core``.
 
 The FIFO entries of the PHY crossing ``u_phy_cdc`` are placed in a fence of about 359 um square east of the
-reorder column, between the first two line channels. In run 027 ``clk_phy`` reaches its latest register
+reorder column, between the first two line channels. In run 029 ``clk_phy`` reaches its latest register
 2.802 ns after the pad at slow, within the target of 3.5 ns, and spreads over 1.080 ns; sign-off's clock check
 holds its port registers to their budget in every mode and corner.
 
-In run 027 ``clk_core``'s latest register (``u_line0.u_rbuf.buffer_data[16]``, behind a clock gate) is clocked
-3.461 ns after the pad at slow, against 3.5 ns. The SRAM clock pins lead the registers' mean by 1.075 ns and
-spread over 0.098 ns against 0.15 ns (``runs/027-clock-tree.txt``). Every SRAM input meets hold at every
-corner in run 027's sign-off. Run 019, which the other sections of this guide quote, missed the
+In run 029 ``clk_core``'s latest register (``u_line0.u_rbuf.buffer_data[16]``, behind a clock gate) is clocked
+3.461 ns after the pad at slow, against 3.5 ns. The SRAM clock pins lead the registers' mean by 1.074 ns and
+spread over 0.097 ns against 0.15 ns (``runs/029-clock-tree.txt``). Every SRAM input meets hold at every
+corner in run 029's sign-off. Run 019, which the other sections of this guide quote, missed the
 insertion (3.935 ns).
 
 Board loads and timing at the pins
@@ -405,19 +405,7 @@ back with a tool that uses it, and both ran in run 019. The LEF and Liberty in `
 Open items
 ----------
 
-The design is not signed off. In run 027, the latest run, sign-off fails on one item, which stands as a row
-in ``signoff/pending``; the README gives the wider status.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure in run 027
-     - cause
-   * - capacitance on logic outputs
-     - 3 pins over 300 fF at slow in every mode, worst ``u_line2.u_ptmtc.op_data[22]`` at 333.9 fF
-     - That register drives two loads about 500 um away and was not in the ECO slow session's list on its
-       extraction; the other two are hold-repair delay cells with no larger size, each driving one load about
-       270 um away, where the slow session found no free point for a buffer.
-
-Every other sign-off check passed in run 027, and the project's clock check passed on its layout.
+The design is signed off: in run 029, the latest release run, every sign-off check passes with no pending
+row, and the project's own checks pass on its layout; the README gives the status and the items that stay
+weak although no check fails (small clock margins, the capacitance margin of the ECO, the ``clk_phy`` entry
+trees outside the PHY fence).

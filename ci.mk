@@ -5,7 +5,8 @@ SIGNOFF_OUT := build/signoff
 CI_CORES ?= 9
 
 .PHONY: ci ci-function ci-flow ci-early reset-x scan-shift clock-check clock-check-bad signoff signoff-run \
-	reset-x-final scan-shift-final
+	reset-x-final scan-shift-final \
+	worst-paths gds-repro gds-records-bad release drc-extra
 
 # Run the function checks and the placement flow side by side
 ci:
@@ -28,7 +29,7 @@ ci-function:
 	@echo "ci: function passed"
 
 # Flow through placement with its checks, then the early sign-off on the placed database
-ci-flow: flow-ci ci-early reset-x scan-shift check-spef-open
+ci-flow: flow-ci ci-early reset-x scan-shift check-spef-open gds-records-bad
 	@echo "ci: flow passed"
 
 ci-early:
@@ -73,16 +74,72 @@ SIGNOFF_FLAGS ?=
 signoff-run: build/flow/final/windflower.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/windflower -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-run.log
 
+# The worst setup and hold path of each mode at slow and fast, from the sign-off run's timing reports
+# RUN names the run in the excerpt's heading; without it, the build folder's name does.
+WORST_PATHS_RUN = $(or $(RUN),$(notdir $(realpath build)))
+worst-paths:
+	@mkdir -p build/reports
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT)/windflower/timing "$(WORST_PATHS_RUN)" build/reports/worst_paths.txt
+
+# Stream the final database a second time and compare both streams record by record: they must be the same
+gds-repro: build/flow/final/windflower.gds
+	rm -rf build/gds_repro
+	@mkdir -p build/gds_repro
+	$(PYTHON) flow/wf_ana_views.py build/gds_repro/wf_ana.gds > build/gds_repro/wf_ana.log
+	klayout -b -r flow/gds.py -rd def=build/flow/final/windflower.def -rd out=build/gds_repro/windflower.gds \
+		-rd work=build/gds_repro > build/gds_repro/gds.log 2>&1 || { tail -n 5 build/gds_repro/gds.log; exit 1; }
+	sha256sum build/flow/final/windflower.gds build/gds_repro/windflower.gds | tee build/gds_repro/sha256.txt
+	$(PYTHON) scripts/gds_records.py build/flow/final/windflower.gds build/gds_repro/windflower.gds \
+		| tee build/gds_repro/records.txt
+
+# The record comparison on two streams of one small layout written 2 s apart: with KLayout's write-time
+# stamps it must fail on the library and structure headers, and without them it must pass
+gds-records-bad:
+	rm -rf build/gds_records
+	@mkdir -p build/gds_records
+	@for stamps in 1 0; do \
+		klayout -b -r tests/cases/gds_stamp/write.py -rd stamps=$$stamps -rd out=build/gds_records/first_$$stamps.gds \
+			&& sleep 2 && \
+		klayout -b -r tests/cases/gds_stamp/write.py -rd stamps=$$stamps -rd out=build/gds_records/second_$$stamps.gds \
+			|| exit 1; \
+	done
+	@if $(PYTHON) scripts/gds_records.py build/gds_records/first_1.gds build/gds_records/second_1.gds \
+		> build/gds_records/stamped.txt; then \
+		cat build/gds_records/stamped.txt; echo "gds-records-bad: FAIL, two stamped streams compared the same"; exit 1; fi
+	@cat build/gds_records/stamped.txt
+	@grep -q "^differing BGNLIB records: 1$$" build/gds_records/stamped.txt || \
+		{ echo "gds-records-bad: FAIL, the library header's stamp was not found"; exit 1; }
+	$(PYTHON) scripts/gds_records.py build/gds_records/first_0.gds build/gds_records/second_0.gds
+	@echo "gds-records-bad: passed, the stamped streams differ and the plain ones are the same"
+
 # Everything from the committed files to the GDS, the sign-off run and the project's own checks on its
 # results. Each step runs even where an earlier one fails, and the target fails if any of them does.
-OWN_CHECKS := check-floorplan clock-check em-check bist-power bist-power-bad scan-shift-final reset-x-final
+OWN_CHECKS := check-floorplan clock-check em-check bist-power bist-power-bad scan-shift-final reset-x-final \
+	gds-repro gds-records-bad
 signoff:
 	@status=0; failed=""; \
-	for step in gds handoff handoff-check signoff-run $(OWN_CHECKS); do \
+	for step in gds handoff handoff-check signoff-run worst-paths $(OWN_CHECKS); do \
 		echo "signoff: $$step"; \
 		if ! $(MAKE) --no-print-directory $$step; then status=1; failed="$$failed $$step"; fi; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed:$$failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status
+
+# A release: make signoff from the committed files, then sign-off's release bars on the same build, with an
+# output folder of its own. Both run, and the target fails if either does.
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record || status=1; \
+	echo "release: signoff run --release"; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release -j $(SIGNOFF_CORES) 2>&1 \
+		| tee build/signoff-release.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "release: failed"; else echo "release: make signoff and the release bars passed"; fi; \
+	exit $$status
+
+# The kit's extra DRC rules on the final GDS, once for a release, in an output folder of their own
+DRC_EXTRA_CORES ?= 4
+drc-extra: build/flow/final/windflower.gds
+	signoff run signoff/windflower-extra-drc.toml --only drc --out $(SIGNOFF_OUT)/drc-extra -j $(DRC_EXTRA_CORES) \
+		2>&1 | tee build/signoff-drc-extra.log
 
 include scripts/em.mk scripts/bist_power.mk scripts/pinout.mk

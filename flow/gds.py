@@ -397,7 +397,11 @@ if misplaced:
 progress("no device fill over an instance, no fill over a bond pad or the seal ring")
 
 # Write the stream
+# KLayout's default options stamp the write time into the library's and every structure's header (BGNLIB
+# and BGNSTR), so two streams of one database differed. Without the stamps the stream depends only on the
+# database and the committed files, and scripts/gds_records.py compares two streams record by record.
 options = pya.SaveLayoutOptions()
 options.format = "GDS2"
+options.gds2_write_timestamps = False
 layout.write(gds_path, options)
 progress(f"wrote {gds_path}")

@@ -125,8 +125,6 @@ from = ["u_core.u_clkrst.u_core_reset_sync.q"]
 to = ["u_core.u_spi.request_addr", "u_core.u_spi.request_toggle", "u_core.u_spi.request_wdata", "u_core.u_spi.request_write", "u_core.u_spi.u_answer_sync.first_stage", "u_core.u_spi.u_answer_sync.q"]
 reason = "the chip reset, released in clk_core, clears the SPI request registers and answer synchroniser asynchronously; clk_spi runs only during a transfer, and no transfer is started while the chip is in reset; not verified by structure"
 
-# The kit's extra DRC rules are left out, as a release run leaves them out above 10,000 cells: on run 010's
-# layout they took 8,261 s of a 10,125 s DRC beside other runs and reported nothing, and a full run with
-# them does not fit in the time left to a session after the flow.
-[decks]
-extra_rules = false
+# The kit's extra DRC rules are left out here (the default), as a release run leaves them out above 10,000
+# cells: on run 010's layout they took 8,261 s of a 10,125 s DRC beside other runs. They run on their own,
+# once for a release's GDS, from signoff/windflower-extra-drc.toml, which includes this file and turns them on.

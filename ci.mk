@@ -6,7 +6,7 @@ CI_CORES ?= 9
 
 .PHONY: ci ci-function ci-flow ci-early reset-x scan-shift clock-check clock-check-bad signoff signoff-run \
 	reset-x-final scan-shift-final \
-	worst-paths gds-repro gds-records-bad release drc-extra
+	worst-paths gds-repro gds-records-bad release drc-extra cap-margin
 
 # Run the function checks and the placement flow side by side
 ci:
@@ -143,3 +143,12 @@ drc-extra: build/flow/final/windflower.gds
 		2>&1 | tee build/signoff-drc-extra.log
 
 include scripts/em.mk scripts/bist_power.mk scripts/pinout.mk
+
+# Standard-cell driver pins at 90% or more of their capacitance limit at slow, on the final layout
+CAP_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+cap-margin: build/flow/final/windflower.odb
+	@mkdir -p build/reports
+	CAP_ODB=build/flow/final/windflower.odb CAP_SPEF=build/flow/final/windflower_slow.spef \
+		CAP_LIST=build/reports/cap_list.txt openroad -no_splash -exit scripts/cap_margin.tcl > build/reports/cap_margin.log 2>&1 \
+		|| { tail -n 5 build/reports/cap_margin.log; exit 1; }
+	$(PYTHON) scripts/cap_margin.py build/reports/cap_list.txt $(CAP_LIBERTY) | tee build/reports/cap_margin.txt

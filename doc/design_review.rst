@@ -50,19 +50,17 @@ First review
      - high
      - ``wf_bist_seq`` tests one SRAM at a time.
      - ``bist`` and ``bist_stuck``; the BIST run's power on the final netlist against the workload's (``make
-       bist-power``): in run 019, 96.06 mW against 110.10 mW at the typical corner (ratio 0.872). With every
-       SRAM under test at once (``make bist-power-bad``) the same netlist draws 163.85 mW and the check fails,
+       bist-power``): in run 030, 96.05 mW against 109.94 mW at the typical corner (ratio 0.874). With every
+       SRAM under test at once (``make bist-power-bad``) the same netlist draws 163.84 mW and the check fails,
        as it must
    * - R6
      - ``out_clk`` from a divider far from the output registers reaches its pin about 1 ns after the data.
      - high
      - The divider flop sits beside the ``out_clk`` pad in the output register group, and data paths are kept
        at least as long as the clock path.
-     - sign-off output setup and hold on ``out_*``: in run 019 (full sign-off run from a clean checkout of
-       commit 0cd48e6, final layout with the ECO) output setup and hold are met at every corner, hold by at
-       least 0.084 ns at fast on ``out_data[0]``. The ECO's fast session put a delay cell ahead of the
-       ``out_data[28]`` pad, which missed hold by 0.026 ns before it. Run 016, without the ECO, had missed by
-       0.065 ns at fast on ``out_data[9]``
+     - sign-off output setup and hold on ``out_*``: in run 030 (``make release`` at commit a3beb60 from an
+       empty build folder) output setup and hold are met at every corner, hold by at least 0.139 ns at fast on
+       ``out_data[14]``. Run 016, without the ECO, had missed by 0.065 ns at fast on ``out_data[9]``
    * - R7
      - A codeword of odd length puts a DTU boundary inside a word, and every second DTU is offset by a byte.
      - medium
@@ -78,26 +76,24 @@ First review
      - ``spi_miso`` launched on the falling edge has 4.75 ns where about 7.8 ns are needed at slow.
      - high
      - MISO changes on the rising edge just after the master samples, which leaves 30 ns.
-     - sign-off output timing on ``spi_miso``: in run 019, setup slack 22.891 ns at slow and hold slack
-       2.137 ns at fast
+     - sign-off output timing on ``spi_miso``: in run 030, setup slack 22.985 ns at slow and hold slack
+       2.105 ns at fast
    * - R10
      - The 5 pF board load exceeds every output pad's Liberty capacitance limit at slow.
      - medium
-     - The pads' outside pins are listed under ``[[timing.macro_pin]]`` and held to their tables (10 pF).
-     - sign-off electrical check: in run 019 the 42 listed pad pins are held to their tables' range (their slew
-       is not judged, as the check's note says), and none is among the check's misses. The check fails for 13
-       logic pins over their capacitance limit at slow, which are listed as open
+     - The pads' outside pins are listed under ``[[timing.macro_pin]]`` and held to their tables (15 pF).
+     - sign-off electrical check: in run 030 the check passes 28 of 28 items, with no pin over its slew or
+       capacitance limit in any mode or corner. The 42 listed pad pins are held to their tables' range, and
+       their slew is not judged, as the check's note says
    * - R11
      - A 1.0 ns SRAM clock lead leaves -0.06 to +0.02 ns of hold at the SRAM inputs at slow.
      - medium
-     - The lead is 1.0 to 1.5 ns at slow (about 1.25 ns up to run 026, 1.075 ns in run 027, 1.074 ns in run
-       029; 0.6 ns at fast in run 019), with delay cells only where it falls short.
-     - sign-off hold at the SRAM inputs and the clock-lead report: in run 019 the lead is 1.326 ns at slow with
-       extracted parasitics and the SRAM clock pins spread over 0.222 ns (``make clock-check``, whose bound of
-       0.15 ns is missed), and every SRAM input meets hold at every corner. Run 014 had missed by 0.165 ns at
-       fast at ``u_line0.u_rbuf.u_ram0``, the SRAM branch's latest clock pin then. In run 029
-       the lead is 1.074 ns at slow and the spread 0.097 ns (``make clock-check`` passes), and every SRAM input
-       meets hold at every corner
+     - The lead is 1.0 to 1.5 ns at slow, with delay cells only where it falls short.
+     - sign-off hold at the SRAM inputs and the clock-lead report: in run 030 the lead is 1.074 ns at slow with
+       extracted parasitics and the SRAM clock pins spread over 0.097 ns (``make clock-check``, whose bound is
+       0.15 ns), and every SRAM input meets hold at every corner. The lead at fast was not measured in run 030,
+       since the clock check runs at slow only. Run 014 had missed by 0.165 ns at fast at
+       ``u_line0.u_rbuf.u_ram0``, the SRAM branch's latest clock pin then
    * - R12
      - The 10-cycle release limit was counted from the steering register, one cycle late.
      - low
@@ -158,3 +154,30 @@ Second review
      - ``wf_bist_seq`` stops the scheduler at a frame boundary and holds the PHY side, the lines and the
        scheduler in reset for the whole test. Stored traffic is lost.
      - ``bist``
+
+Release review
+--------------
+
+This finding came from comparing the outputs of two release runs, not from the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Two streams of one final database differ, so a GDS hash cannot name a release. Runs 028 and 029 wrote
+       final databases that are equal byte for byte and GDS files that differ in 411 of 20,195,445 records,
+       all of them the write time that KLayout stamps into the library header (BGNLIB) and each structure
+       header (BGNSTR).
+     - medium
+     - ``flow/gds.py`` writes the stream without the time stamps, so the GDS depends only on the database and
+       the committed files.
+     - ``make gds-repro``, which streams the final database a second time and compares both streams record by
+       record (``scripts/gds_records.py``): in run 030 both streams have the same SHA-256. ``make
+       gds-records-bad`` writes a small layout twice, 2 s apart, and the comparison must fail on the stamped
+       pair and pass on the plain one (``runs/030-gds-records.txt``)

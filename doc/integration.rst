@@ -6,10 +6,9 @@ temperature sensor and bandgap (``wf_ana``) sit in the notch at the lower right 
 what you need to put the chip on a board, bring it up and test it, and what the analog group needs to finish
 ``wf_ana``. The pins, registers and port budgets are in the Windflower-DTU interface document, and each pad's
 number, place and bond pad are in the Windflower-DTU pinout, which ``make pinout`` generates from the final
-database. Measured figures are those of run 019, the release's full sign-off run from a clean checkout of
-commit 0cd48e6, on its final layout with a die of 3,192 um square. A figure that run 019 did not measure
-names the older run that did. The design is not signed off, and the section Open items lists what run 019
-misses.
+database. Measured figures are those of run 030, the release run of release 1.0 (``make release`` at commit
+a3beb60 from an empty build folder), on its final layout with a die of 3,192 um square. The design is signed
+off, as the section Open items describes.
 
 Supplies and pads
 -----------------
@@ -73,27 +72,26 @@ Clocks
 duty cycle. In test mode ``phy_clk`` and ``spi_sclk`` are not used, because every flop runs on ``clk_core``.
 
 The FIFO entries of the PHY crossing ``u_phy_cdc`` are placed in a fence of about 359 um square east of the
-reorder column, between the first two line channels. In run 029 ``clk_phy`` reaches its latest register
-2.802 ns after the pad at slow, within the target of 3.5 ns, and spreads over 1.080 ns; sign-off's clock check
+reorder column, between the first two line channels. In run 030 ``clk_phy`` reaches its latest register
+2.802 ns after the pad at slow, within the target of 3.5 ns, and spreads over 1.080 ns. Sign-off's clock check
 holds its port registers to their budget in every mode and corner.
 
-In run 029 ``clk_core``'s latest register (``u_line0.u_rbuf.buffer_data[16]``, behind a clock gate) is clocked
+In run 030 ``clk_core``'s latest register (``u_line0.u_rbuf.buffer_data[16]``, behind a clock gate) is clocked
 3.461 ns after the pad at slow, against 3.5 ns. The SRAM clock pins lead the registers' mean by 1.074 ns and
-spread over 0.097 ns against 0.15 ns (``runs/029-clock-tree.txt``). Every SRAM input meets hold at every
-corner in run 029's sign-off. Run 019, which the other sections of this guide quote, missed the
-insertion (3.935 ns).
+spread over 0.097 ns against 0.15 ns (``make clock-check``). Every SRAM input meets hold at every corner in
+run 030's sign-off.
 
 Board loads and timing at the pins
 ----------------------------------
 
 The timing assumes that every digital input is driven as by an ``sg13g2_buf_4`` and that every digital output
 drives 5 pF. The analog pins get neither. The 5 pF lie above the output pad's Liberty limit (2.1 pF at the
-slow corner) but inside its delay tables (10 pF), and the sign-off holds the pads to those tables. Cell and
+slow corner) but inside its delay tables (15 pF), and the sign-off holds the pads to those tables. Cell and
 wire delays carry 5% on-chip variation, and the analog pads 10%.
 
-The budgets are given in the interface document, section Timing at the pins. Run 019's sign-off meets them
-in function mode with the slacks below, except setup at the PHY inputs at the slow corner. Each is the
-smallest slack of an endpoint whose worst path starts or ends at those pins.
+The budgets are given in the interface document, section Timing at the pins. Run 030's sign-off meets them
+in function mode with the slacks below. Each is the smallest slack of an endpoint whose worst path starts or
+ends at those pins.
 
 .. list-table::
    :header-rows: 1
@@ -102,35 +100,32 @@ smallest slack of an endpoint whose worst path starts or ends at those pins.
      - setup slack at slow
      - hold slack at fast
    * - PHY inputs
-     - -0.155 ns at ``phy_data[4]`` and -0.100 ns at ``phy_data[7]``, a miss
-     - 0.386 ns
+     - 0.231 ns
+     - 0.379 ns
    * - ``out_*`` outputs
-     - 3.973 ns
-     - 0.084 ns
+     - 3.141 ns
+     - 0.139 ns
    * - ``out_ready``
-     - 0.617 ns
+     - 0.356 ns
      - met, with no figure of its own
    * - ``spi_csn``, ``spi_mosi``
-     - 26.229 ns
-     - 0.367 ns
+     - 26.168 ns
+     - 0.359 ns
    * - ``spi_miso``
-     - 22.891 ns
-     - 2.137 ns
+     - 22.985 ns
+     - 2.105 ns
 
-``spi_csn`` also clears the SPI registers asynchronously, with 25.648 ns of recovery slack at slow and
-0.375 ns of removal slack at fast.
+``spi_csn`` also clears the SPI registers asynchronously, with 25.780 ns of recovery slack at slow and
+0.350 ns of removal slack at fast.
 
-The PHY inputs miss setup at slow because their path to the crossing's input register carries the delay cells
-that hold repair put there. On ``phy_data[4]`` the path from the pin takes 6.4 ns at slow through seven
-``sg13g2_dlygate4sd3_1`` cells and three buffers. Five of the delay cells come from the hold repair of global
-route at fast and typical, and two from the shift-mode hold repair of the placement stage. The ECO's slow
-session, which would repair setup on the routed layout, is left out of the flow. Run 016 met this setup by
-0.005 ns and run 014 by 0.671 ns. Until this is closed, ``phy_data[4]`` and ``phy_data[7]`` are taken
-correctly at the slow corner only if they settle 0.155 ns earlier than the input budget allows.
+Hold repair has put delay cells on the paths from the PHY inputs to the crossing's input register. On
+``phy_data[5]``, the input with the least setup slack at slow, the path holds seven ``sg13g2_dlygate4sd3_1``
+cells and one buffer. The input register's clock arrives 2.341 ns after the edge of ``phy_clk`` at slow,
+which is late enough to cover them.
 
-Behind the pins, the PHY crossing meets hold and removal in run 019 at every corner and in every mode. Its
-smallest hold slack in function mode is 0.123 ns at fast, and the release of the entries' reset from the
-PHY-side synchroniser meets removal by 0.258 ns at fast.
+Behind the pins, the PHY crossing meets hold and removal in run 030 at every corner and in every mode. Its
+smallest hold slack in function mode is 0.073 ns at fast, and the release of the entries' reset from the
+PHY-side synchroniser meets removal by 0.262 ns at fast.
 
 Output port
 ~~~~~~~~~~~
@@ -143,12 +138,11 @@ in the 17.02 ns period) and hold until the edge (minimum output delay 0). Becaus
 0, the chip gives your receiver no hold time beyond the margin in the table above. Use a receiver whose hold
 time is 0 or less, and keep the ``out_clk`` trace no longer than the data traces.
 
-In run 019 that margin is smallest at the fast corner, at ``out_data[0]``. There the bit changes 2.905 ns
-after the edge of ``clk_core`` and ``out_clk`` rises 2.810 ns after it, both at the pins, so the bit holds for
-about 0.1 ns after the ``out_clk`` edge. After the hold uncertainty and the clock reconvergence pessimism
-credit, 0.084 ns of that remains. At typical every output meets hold by at least 0.275 ns, and at slow by at
-least 0.702 ns. The ECO's fast session put one delay cell in front of the ``out_data[28]`` pad, whose hold
-missed by 0.026 ns at fast on the routed layout.
+In run 030 that margin is smallest at the fast corner, at ``out_data[14]``. There the bit changes 3.074 ns
+after the edge of ``clk_core`` and ``out_clk`` rises 2.924 ns after it, both at the pins, so the bit holds for
+about 0.15 ns after the ``out_clk`` edge. After the hold uncertainty and the clock reconvergence pessimism
+credit, 0.139 ns of that remains. At typical every output meets hold by at least 0.380 ns, and at slow by at
+least 0.897 ns.
 
 Drive ``out_ready`` from the rising edge of ``out_clk``. It may change from that edge on and must settle
 within 8.5 ns, and the chip takes it on the next rising edge of ``out_clk``.
@@ -159,7 +153,7 @@ SPI
 SPI runs in mode 0 at up to 20 MHz, as the interface document describes. The chip takes ``spi_csn`` and
 ``spi_mosi`` on the rising edge of ``spi_sclk``, and its budget lets them settle up to 20 ns after the
 previous rising edge. At 20 MHz a master that changes ``spi_mosi`` on the falling edge delivers it 25 ns after
-the rising edge plus its own delay, which is later than that budget. Run 019's 26.229 ns of setup slack on
+the rising edge plus its own delay, which is later than that budget. Run 030's 26.168 ns of setup slack on
 these inputs at slow covers that case, but no constraint holds it. ``spi_miso`` changes just after each rising
 edge and is valid within 30 ns, which leaves your master 20 ns before the next rising edge. Keep ``spi_csn``
 high for at least 100 ns between transfers.
@@ -174,18 +168,18 @@ Power
      - figure
      - from
    * - workload (all four lines at full rate and retransmitting, output saturated), typical corner
-     - 103.57 mW, of which 15.05 mW in the pad cells
-     - sign-off power check, run 019
+     - 103.41 mW, of which 15.06 mW in the pad cells
+     - sign-off power check, run 030
    * - memory BIST against the workload, final netlist, typical corner
-     - 96.06 mW against 110.10 mW (ratio 0.872)
-     - ``make bist-power``, run 019
+     - 96.05 mW against 109.94 mW (ratio 0.874)
+     - ``make bist-power``, run 030
    * - static IR drop at the workload's power
-     - 0.67% on VDD, 0.48% on VSS (8.07 mV and 5.70 mV)
-     - ``make em-check``, run 019
+     - 0.67% on VDD, 0.47% on VSS (8.05 mV and 5.70 mV)
+     - sign-off IR check, run 030
    * - supply current density at 1.25 times the workload's current
-     - 0.498 mA/um on a VDD Metal1 rail, 83.0% of the check's limit (60% of the LEF's), and every wire and
+     - 0.497 mA/um on a VDD Metal1 rail, 82.9% of the check's limit (60% of the LEF's), and every wire and
        via within it
-     - ``make em-check``, run 019
+     - ``make em-check``, run 030
 
 The two workload figures differ because each check takes its activity from its own simulation of the
 workload. Neither includes ``wf_ana``, whose views state no power, and the IR drop of IOVDD and IOVSS was not
@@ -202,7 +196,7 @@ input on ``phy_data[i]`` and shows its end on ``out_data[i]``. The order of the 
 recorded by the flow with each netlist (``build/flow/place/scan_chains.txt``), and the lengths follow from
 the flop count.
 
-.. list-table:: Chains in run 019
+.. list-table:: Chains in run 030
    :header-rows: 1
 
    * - chains
@@ -236,15 +230,15 @@ inputs only while ``scan_en`` is high, and in operation that flop's scan input s
 front of ``out_data[7:0]`` are switched by ``scan_en`` alone, whatever ``test_mode`` holds, so keep
 ``scan_en`` low in operation. Clock gates take ``scan_en`` as their test enable.
 
-Run 019's sign-off meets the shift-mode port budgets at every corner, with a smallest margin of 0.089 ns of
-hold on paths from the scan inputs at fast (``phy_data[2]``). Inside the chip every flop meets hold in shift
-mode at every corner, and the scan path through the PHY crossing does so by at least 0.053 ns at fast. The
-``out_clk`` divider register is clocked 1.304 ns before the mean of ``clk_core``'s port registers at slow,
-against a limit of 1.2 ns. The shift-mode output timing still meets at every corner, with at least 2.116 ns of
-hold at ``out_clk``. The scan shift simulation of run 019's final netlist passed (1,883 bits through the 8
-chains), but it gives the flops 0.1 ns from clock to output and no other delay, so it cannot show timing
-faults. No timing mode covers capture (``test_mode`` high, ``scan_en`` low), and the project has no test
-patterns.
+Run 030's sign-off meets the shift-mode port budgets at every corner, with a smallest margin of 0.832 ns of
+hold on paths from the scan inputs at fast (``phy_data[4]``). Inside the chip every flop meets hold in shift
+mode at every corner, by at least 0.053 ns at fast on the scan path from the PHY crossing's input register
+into line 1. The ``out_clk`` divider register is clocked 0.749 ns before the mean of ``clk_core``'s port
+registers at slow, within sign-off's limit of 1.2 ns, and the shift-mode output timing meets at every corner
+with at least 2.224 ns of hold at ``out_clk``. The scan shift simulation of run 030's final netlist passed
+(1,883 bits through the 8 chains), but it gives the flops 0.1 ns from clock to output and no other delay, so
+it cannot show timing faults. No timing mode covers capture (``test_mode`` high, ``scan_en`` low), and the
+project has no test patterns.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -271,9 +265,9 @@ BIST runs March C- on the 12 SRAMs one at a time, line 0 to 3 and in each line `
 The fail flag of an SRAM is bit 16 + 3 x line + k, with k = 0 for ``u_rbuf.u_ram0``, 1 for ``u_rbuf.u_ram1``
 and 2 for ``u_ffifo.u_ram``. The flags are cleared when BIST starts again.
 
-BIST takes about 61,000 ``clk_core`` cycles, 0.52 ms at 117.5 MHz. In the BIST run of run 019's sign-off
+BIST takes about 61,000 ``clk_core`` cycles, 0.52 ms at 117.5 MHz. In the BIST run of run 030's sign-off
 bench, ``BIST_STATUS`` still read busy 450 us after the start, and read back to back from then on it read
-done at 529.0 us. The BIST run of the bench also passed on the synthesized and the final netlists of run 019.
+done at 529.0 us. The BIST run of the bench also passed on the synthesized and the final netlists of run 030.
 
 BIST first lets the scheduler finish a frame whose first word has been transferred, and waits as long as
 ``out_ready`` stays low in that frame, so keep ``out_ready`` high after the start. A first word that still
@@ -281,7 +275,7 @@ waits is withdrawn. BIST then holds the PHY side, the four lines and the schedul
 dropped and counted in ``PHY_DROPPED``, line status and counter registers read 0xFFFF_FFFF, a second start is
 ignored, and writes to ``RESET_CONTROL`` reach the units only when BIST ends. Every stored DTU and frame is
 lost, and the lines hunt again afterwards. A failing SRAM cannot be produced from the pins. The bench's
-``bist_stuck`` run holds data bit 37 of line 2's ``u_rbuf.u_ram1`` at 1 in the SRAM's model, and in run 019
+``bist_stuck`` run holds data bit 37 of line 2's ``u_rbuf.u_ram1`` at 1 in the SRAM's model, and in run 030
 ``BIST_STATUS`` then read 0x0080_0002 (done, with bit 23 the only fail flag). A restart cleared the result.
 
 Analog view
@@ -322,8 +316,8 @@ synchronises ``temp_valid`` in two flops and takes ``temp_code`` behind it, so `
 value while ``temp_valid`` is high. The controls come from ``ANA_CONTROL`` and change in operation only when
 it is written. In scan test its flops are part of the chains, so the controls change with the shift clock.
 
-The tables below give the same block in chip coordinates, from run 019's final database. The die has
-changed between earlier runs (run 014's was 3,248 um, run 019's is 3,192 um), so take coordinates only from
+The tables below give the same block in chip coordinates, from run 030's final database. The die has
+changed between earlier runs (run 014's was 3,248 um, run 030's is 3,192 um), so take coordinates only from
 these generated tables, which ``make pinout`` writes again from each final database.
 
 .. include:: analog_notch.rst
@@ -367,7 +361,7 @@ the committed views differ from what the script writes.
      - ``build/flow/gds/wf_ana.gds``, not committed
      - outline on the boundary layer, pins as metal, pin shapes and labels, and fill
 
-The layout holds pins, outline and fill only, with no devices. Run 019's sign-off LVS therefore took
+The layout holds pins, outline and fill only, with no devices. Run 030's sign-off LVS therefore took
 ``wf_ana`` as a black box ("no transistors drawn") and passed, while its DRC checked inside the block and
 passed, density rules included.
 
@@ -399,13 +393,13 @@ Hand-off views
 and fill, a LEF abstract of the die, Liberty timing models of the chip in function mode at the slow, typical
 and fast corners (one OpenROAD session per corner), the netlist without and with supply pins, the SPEF at each
 corner and the SDC of each mode as sign-off reads it, with a manifest. ``make handoff-check`` reads each view
-back with a tool that uses it, and both ran in run 019. The LEF and Liberty in ``views/`` are those of
+back with a tool that uses it, and both ran in run 030. The LEF and Liberty in ``views/`` are those of
 ``wf_ana``. None of the build outputs is committed.
 
 Open items
 ----------
 
-The design is signed off: in run 029, the latest release run, every sign-off check passes with no pending
-row, and the project's own checks pass on its layout; the README gives the status and the items that stay
-weak although no check fails (small clock margins, the capacitance margin of the ECO, the ``clk_phy`` entry
-trees outside the PHY fence).
+The design is signed off. In run 030 sign-off printed SIGNOFF PASS with 29 checks passed and no pending row,
+setup and hold are met in every mode and corner (by 0.205 ns and 0.053 ns), and the project's own checks
+pass on its layout. The README gives the status and the items that stay weak although no check fails: the
+small clock margins, the capacitance margin of the ECO and the ``clk_phy`` entry trees outside the PHY fence.

@@ -556,7 +556,7 @@ Derived sizes
    * - SRAM read margin
      - 8.51 - 6.62 = 1.89 ns
      - slow-corner clock-to-output against the period; every ``*_DOUT`` bit goes to one flop at the pin, and
-       the SRAM clock leads the registers by 1.0 to 1.5 ns (1.074 ns at slow in run 029)
+       the SRAM clock leads the registers by 1.0 to 1.5 ns (1.074 ns at slow in run 030)
    * - SPI read turnaround
      - 400 ns
      - 8 bits at 50 ns, against about 30 ns of request synchroniser and register read, and 2 ``spi_sclk``

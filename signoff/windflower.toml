@@ -125,6 +125,6 @@ from = ["u_core.u_clkrst.u_core_reset_sync.q"]
 to = ["u_core.u_spi.request_addr", "u_core.u_spi.request_toggle", "u_core.u_spi.request_wdata", "u_core.u_spi.request_write", "u_core.u_spi.u_answer_sync.first_stage", "u_core.u_spi.u_answer_sync.q"]
 reason = "the chip reset, released in clk_core, clears the SPI request registers and answer synchroniser asynchronously; clk_spi runs only during a transfer, and no transfer is started while the chip is in reset; not verified by structure"
 
-# The kit's extra DRC rules are left out here (the default), as a release run leaves them out above 10,000
-# cells: on run 010's layout they took 8,261 s of a 10,125 s DRC beside other runs. They run on their own,
-# once for a release's GDS, from signoff/windflower-extra-drc.toml, which includes this file and turns them on.
+# decks.extra_rules is not set here, so a full run takes sign-off's default and runs the kit's extra DRC rules
+# (run 030: 863 rules against 591 without them, about an hour longer). A --release run of over 10,000 cells
+# leaves them out, so signoff/windflower-extra-drc.toml runs them on their own on a release's GDS.

@@ -28,3 +28,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 027-tree-chains,716f9c8,final (make signoff restarted at the tree stage on run 025's placement; full sign-off with --record; SIGNOFF FAIL on 3 capacitance pins; clock check met),0.205,0,0.053,0,0 (clean),3730138,46358
 028-release,1d7d6de,final (release run: make signoff from an empty build folder; full sign-off with --record; SIGNOFF FAIL only on the stale capacitance pending row),0.205,0,0.053,0,0 (clean),3730209,46358
 029-release,389fb66,final (release run: make signoff from an empty build folder; full sign-off with --record; SIGNOFF PASS and every own check passed),0.205,0,0.053,0,0 (clean),3730209,46358
+030-release,a3beb60,final (release run: make release from an empty build folder; make signoff with --record SIGNOFF PASS and every own check passed; signoff run --release SIGNOFF PASS; extra DRC rules clean),0.205,0,0.053,0,0 (clean),3730209,46358

@@ -29,9 +29,11 @@ No order of the VDD and IOVDD supplies has been specified or analysed for this c
 
 1. Keep ``test_mode`` and ``scan_en`` low, and hold ``rst_n`` low until both supplies are up and
    ``clk_core`` runs.
-2. Release ``rst_n``. It asserts asynchronously, but its release passes two-flop synchronisers, so it
-   reaches the core after two rising edges of ``clk_core`` and the PHY side only after two of ``phy_clk``.
-   The testbench holds ``rst_n`` low for 200 ns with the clocks running. No shorter time has been checked.
+2. Release ``rst_n`` while ``spi_csn`` is high, as the interface document requires in section SPI. It asserts
+   asynchronously, but its release passes two-flop synchronisers, so it reaches the core after two rising
+   edges of ``clk_core``. The PHY port takes words a few ``phy_clk`` cycles later, from the edge that the
+   interface document gives in section PHY port. The testbench holds ``rst_n`` low for 200 ns with the clocks
+   running. No shorter time has been checked.
 3. Read ``ID`` (0x5746_4454) and ``PARAMS`` over SPI to check the link and the reorder size.
 4. For each line in use, write ``CONFIG`` with its codeword size, codewords per DTU and the enable bit, and
    set ``MAX_DELAY`` and ``MAX_FRAME`` if the defaults do not fit.

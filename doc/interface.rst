@@ -218,6 +218,11 @@ specification, section PTM-TC extraction). Each frame in it ends with a 4-byte T
 A word that arrives while the CDC FIFO is full, or while the PHY side is in reset, is dropped and counted in
 ``PHY_DROPPED``. A word for a line that is disabled or in reset is dropped and counted in ``LINE_DROPPED``.
 
+After ``rst_n`` rises, PHY words on the first two rising edges of ``phy_clk`` are lost uncounted, later ones
+are dropped and counted in ``PHY_DROPPED``, and words are taken from the third rising edge of ``phy_clk`` after
+the third rising edge of ``clk_core`` (the fourth to sixth edge of ``phy_clk`` at the nominal clocks). If
+``phy_clk`` starts only after that edge of ``clk_core``, words are taken from its third edge.
+
 Output port
 -----------
 
@@ -231,15 +236,19 @@ Frames are sent whole. A frame's words are sent in order, and words of different
 first word has ``out_sof`` high, the last has ``out_eof`` high (both on a one-word frame), and ``out_bytes`` on
 the last word gives its valid bytes, counted from ``out_data[31:24]``. The bytes of a frame are the Ethernet
 frame as carried by PTM-TC, with the TC-CRC removed. The lines with a complete frame waiting are served in
-round-robin order, line 0 after line 3. Frames of one line leave in the order in which they arrived. While
-``out_ready`` is high and a complete frame waits, a word is sent on every ``out_clk`` cycle, with no idle cycle
-between frames.
+round-robin order, line 0 after line 3. The line is chosen when the scheduler takes a frame, so the frames whose
+first word lies at most five words behind the word at the port were chosen earlier. Frames of one line leave in
+the order in which they arrived. While ``out_ready`` is high and a complete frame waits, a word is sent on every
+``out_clk`` cycle, with no idle cycle between frames.
 
 After a reset of the scheduler in the middle of a frame, that frame is never completed: the receiver sees its
-start without its end, followed by ``out_sof`` of the next frame, and must discard the incomplete frame. If the
-scheduler had already read the first word of the next frame ahead, that frame is lost too. No other event cuts
-a frame. BIST waits for a frame whose first word has been transferred, so it never cuts one, and it waits as
-long as ``out_ready`` stays low.
+start without its end, followed by ``out_sof`` of the next frame, and must discard the incomplete frame. A
+scheduler reset loses every frame that the scheduler has taken. These are the frame at the port (also one whose
+first word was only offered and is withdrawn) and the frames whose first word lies at most five words behind the
+word at the port. For example, with frames of 8, 8, 12 and 40 bytes waiting, the first word of the first one
+offered and ``out_ready`` low, a scheduler reset loses the first three, and the fourth is sent after the reset.
+No other event cuts a frame. BIST waits for a frame whose first word has been transferred, so it never cuts one,
+and it waits as long as ``out_ready`` stays low.
 
 While the scheduler or the chip is in reset, ``out_valid`` is low. ``rst_n`` clears the outputs at once, not
 at an ``out_clk`` edge. A word that is offered but not yet taken
@@ -276,6 +285,7 @@ clock may stop between any two edges.
 
 A read returns 0xFFFF_FFFF for a register of a unit in reset (the line's status and counter registers while
 that line is in reset) and for any read while ``rst_n`` is low. While ``rst_n`` is low, writes are ignored.
+No SPI transfer may be in progress while ``rst_n`` rises. ``spi_csn`` must be high at that moment.
 A read of an unmapped address returns 0, and a write to it or to a read-only register has no effect.
 
 Register map
@@ -338,7 +348,7 @@ and are cleared by the reset of their unit (listed per register). Fields not lis
    * - 0x08
      - ``ANA_STATUS``
      - RO
-     - [9:0] temperature code, [16] code valid
+     - [9:0] temperature code, [16] code valid. [9:0] reads 0 while [16] is 0
      - 0
    * - 0x09
      - ``PARAMS``
@@ -405,7 +415,8 @@ Line n (0 to 3) has its registers at base 0x10 x (n + 1).
    * - 0xA
      - ``DTU_HUNT``
      - RO
-     - DTU headers examined and dropped while hunting
+     - DTU headers examined and dropped while hunting, and each DTU that a return to hunt drops (specification,
+       section Delineation), unless a counter has already counted it
      - 0
    * - 0xB
      - ``SID_SKIPPED``
@@ -451,7 +462,11 @@ Requests that meet
    * - two events of one counter in one cycle (``SID_SKIPPED`` and the others count at most one per cycle)
      - cannot happen; every counter counts at most one event per ``clk_core`` cycle
    * - a write to ``CONFIG`` while a DTU of that line is being received
-     - the DTU is dropped and counted in ``DTU_HUNT``; the new setting applies from the next codeword start
+     - the DTU is dropped, and the new setting applies from the next codeword start. The one DTU that ends about
+       the time of the write may be counted in either ``DTU_GOOD`` or ``DTU_HUNT``
+   * - a PHY-side reset while a DTU is being received
+     - the DTU is dropped. The one DTU that ends about the time the reset starts may be counted in either
+       ``DTU_GOOD`` or ``DTU_HUNT``
    * - a write to ``RESET_CONTROL`` that releases and asserts different units
      - each unit follows its own bit from the same ``clk_core`` edge
    * - a BIST start while BIST is busy

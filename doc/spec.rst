@@ -76,8 +76,10 @@ Hunt
    codewords later the next header is read. If both headers lie in correctable codewords and the second SID is
    the first plus one (modulo 2^16), the line locks, and the DTU of the second header is the first DTU handled
    in lock. Otherwise the candidate moves to the codeword start that follows the second header, so that every
-   codeword offset is tried in turn. Each header read in hunt is counted in ``DTU_HUNT`` and its DTU is
-   dropped. Without retransmission, lock takes at most Q x (Q + 1) + Q codewords.
+   codeword offset is tried in turn. Each header read in hunt is counted in ``DTU_HUNT`` once its second word
+   has been taken, and its DTU is dropped. Without retransmission, lock takes at most Q x (Q + 1) + Q codewords.
+   While the codewords on the line are not of the configured size, the number of headers counted in
+   ``DTU_HUNT`` is not defined.
 
 Lock
    At each DTU start the header is read. A DTU whose header codeword is uncorrectable is dropped without a
@@ -85,8 +87,9 @@ Lock
    next cycle with a slot or a rejection. An accepted DTU's payload is written to its slot. At the DTU's end
    the delineator reports it good. A DTU is reported bad at its first uncorrectable codeword, and the rest
    of it is discarded, so that its slot is freed before the next request (a copy resent right after a bad
-   one would otherwise be answered as a duplicate). Uncorrectable DTUs are counted in ``DTU_UNCORR``. A DTU whose payload P exceeds the slot size (8 x W bytes) is dropped and counted
-   in ``DTU_REJECTED`` without a request.
+   one would otherwise be answered as a duplicate). Uncorrectable DTUs are counted in ``DTU_UNCORR``. A DTU
+   whose payload P exceeds the slot size (8 x W bytes) is dropped and counted in ``DTU_REJECTED`` without a
+   request. A DTU counted as a duplicate or rejected is not counted again.
 
 The delineator returns to hunt, dropping the DTU in progress, on any of these:
 
@@ -97,10 +100,11 @@ The delineator returns to hunt, dropping the DTU in progress, on any of these:
   codeword start,
 - in lock, four consecutive headers whose SIDs ``wf_reorder`` answers as outside the window.
 
-The last rule makes a line relock by itself when the PHY drops a whole codeword (the next codeword starts at
-the expected byte count, so no count rule fires) or when the sender starts a new SID sequence. The lock event
-also tells ``wf_reorder`` to discard its held DTUs and to take its next SID from the first DTU accepted after
-the lock.
+A header that gets no answer (one in an uncorrectable codeword, or of a DTU larger than a slot) neither counts
+toward the four of the last rule nor breaks their run. The last rule makes a line relock by itself when the PHY
+drops a whole codeword (the next codeword starts at the expected byte count, so no count rule fires) or when
+the sender starts a new SID sequence. The lock event also tells ``wf_reorder`` to discard its held DTUs and to
+take its next SID from the first DTU accepted after the lock.
 
 A DTU dropped at any point that already has a slot is reported bad, so the slot is freed.
 
@@ -224,9 +228,10 @@ subscriber terminals, PTM transmission convergence). Each codeword is one sync b
 
 In a codeword with sync 0xF0 the first byte is C\ :sub:`k` if a frame is in progress. After C\ :sub:`k` and its
 k data bytes, or from the first byte if no frame is in progress, come idle bytes, optionally followed by S and
-the data of a new frame. A byte other than C\ :sub:`k` where C\ :sub:`k` is expected aborts the frame in progress, and bytes are
-discarded until the next S. Outside a frame, bytes other than Z and S are discarded. A C\ :sub:`k` that arrives
-with no frame open, as right after sync is gained in the middle of a frame, still has its k bytes skipped.
+the data of a new frame. A byte other than C\ :sub:`k` where C\ :sub:`k` is expected aborts the frame in
+progress, and bytes are discarded until the next S. The offending byte is discarded too, even if it is S.
+Outside a frame, a C\ :sub:`k` at the start of a 0xF0 codeword, as right after sync is gained in the middle of
+a frame, has its k bytes skipped, and any other byte except Z and S is discarded alone.
 A frame aborted as too long is followed to its C\ :sub:`k` and counted once.
 
 Every frame ends with a 4-byte TC-CRC. It is the Ethernet CRC-32 (generator 0x04C11DB7, bits reflected,
@@ -241,7 +246,7 @@ Codeword sync
    sync values, the extractor is in sync, and decoding starts with the codeword at the third sync byte.
    If a check fails, hunt resumes with the byte after the failed check. In sync, a codeword whose sync byte is
    neither value is discarded and aborts the frame in progress. Two such codewords in a row return the
-   extractor to hunt.
+   extractor to hunt, from the byte after the second bad sync byte.
 
 Discontinuity
    When the extractor reads the first byte of a DTU marked with a discontinuity, it aborts the frame in
@@ -263,7 +268,8 @@ Scheduler (``wf_sched``)
 ------------------------
 
 The scheduler serves the lines with a committed frame in round-robin order, whole frames only, one word per
-``out_clk`` cycle. It reads the frame FIFO ahead, including the first word of the next frame, so that no idle
+``out_clk`` cycle. It takes the next frame, and so chooses its line, as soon as it has requested every word of
+the frame before. Words are read ahead into a buffer of four words behind the output register, so that no idle
 cycle falls between frames while another frame waits. ``out_clk`` comes from a divider flop beside the
 ``out_clk`` pad. Every output register is a ``clk_core`` flop that loads only on the ``clk_core`` edge on which
 ``out_clk`` rises, and ``out_ready`` is sampled only on that edge. The paths from these flops to the output pins
@@ -310,16 +316,16 @@ held inactive.
        0xFFFF_FFFF; the configuration is kept
    * - scheduler
      - ``RESET_CONTROL`` [5], BIST
-     - scheduler state and output registers; the rest of a frame in progress is discarded from its frame FIFO
+     - scheduler state and output registers; the rest of every frame that the scheduler has taken is discarded
+       from its frame FIFO (interface document, section Output port)
      - ``out_valid`` is low; committed frames wait
    * - SPI
      - ``spi_csn`` high
      - shift register and bit counter
      - 
 
-A reset of the scheduler in the middle of a frame leaves that frame without its end at the output, and a
-frame whose first word the scheduler had read ahead is lost with it (see the interface document). A reset of a line in the middle of a frame that the scheduler is sending lets that frame
-finish, then discards the line's other committed frames.
+A reset of a line in the middle of a frame that the scheduler is sending lets that frame finish, then discards
+the line's other committed frames.
 
 Memory BIST
 -----------
@@ -479,7 +485,7 @@ Every signal below is on ``clk_core`` and active high unless its name ends in ``
      - the requested word, exactly two cycles after ``word_req``
    * - ``sched_rst``
      - in
-     - level: the scheduler is in reset; the rest of the frame being sent is discarded
+     - level: the scheduler is in reset; the rest of every frame taken from the line is discarded
    * - ``bist_start``, ``bist_select[1:0]``
      - in
      - pulse: test the SRAM selected (0 ``u_rbuf.u_ram0``, 1 ``u_rbuf.u_ram1``, 2 ``u_ffifo.u_ram``)

@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Collect each register's and SRAM's clock latency from its clock pad, per scene
-# A register's latency is the mean of its early and late arrival, as the port budgets use it.
+# These latencies are the mean of the early and late arrival, which the SRAM lead and spread are planned on.
 set clock_report_file [expr {[info exists clock_report_file] ? $clock_report_file : "$build_dir/reports/clock_tree.txt"}]
 set latencies [::clock_arrival::latencies {}]
 set report [open $clock_report_file w]
@@ -28,12 +28,36 @@ foreach clock [lsort [dict keys $latencies]] {
     }
 }
 
-# Check insertion against 3.5 ns and the SRAM lead against 1.25 ns at the slow corner
+# Take each register's late arrival for the insertion bound
+# The targets hold at slow with 5% OCV, so insertion is judged at the late, derated arrival.
+set late_insertion {}
+set macro_names [::clock_arrival::macros]
+foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $macro_names} continue
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+        set clock [lindex $key 0]
+        set time [sta::time_sta_ui $time]
+        if {![dict exists $late_insertion $clock] || $time > [dict get $late_insertion $clock]} {
+            dict set late_insertion $clock $time
+        }
+    }
+}
+
+# Check late insertion against 3.5 ns and the SRAM lead against 1.0 to 1.5 ns at the slow corner
 foreach clock [dict keys $summary] {
     foreach corner [dict keys [dict get $summary $clock]] {
         if {$corner ne "slow"} continue
+        if {![dict exists $late_insertion $clock]} {
+            lappend clock_misses "$clock has no late arrival at a register"
+            continue
+        }
         lassign [dict get $summary $clock $corner register] low mean high
-        if {$high > 3.5} { lappend clock_misses "$clock insertion $high ns at $corner is over 3.5 ns" }
+        set late [dict get $late_insertion $clock]
+        puts $report [format "%-10s %-11s late insertion %.3f ns" $clock $corner $late]
+        if {$late > 3.5} { lappend clock_misses "$clock late insertion $late ns at $corner is over 3.5 ns" }
         if {[dict exists $summary $clock $corner sram]} {
             set lead [expr {$mean - [lindex [dict get $summary $clock $corner sram] 1]}]
             puts $report [format "%-10s %-11s SRAM lead %.3f ns" $clock $corner $lead]

@@ -123,7 +123,7 @@ reason = "the temperature code, held by the analog block while temp_valid is hig
 scheme = "other"
 from = ["u_core.u_clkrst.u_core_reset_sync.q"]
 to = ["u_core.u_spi.request_addr", "u_core.u_spi.request_toggle", "u_core.u_spi.request_wdata", "u_core.u_spi.request_write", "u_core.u_spi.u_answer_sync.first_stage", "u_core.u_spi.u_answer_sync.q"]
-reason = "the chip reset, released in clk_core, clears the SPI request registers and answer synchroniser asynchronously; clk_spi runs only during a transfer, and no transfer is started while the chip is in reset; not verified by structure"
+reason = "the chip reset, released in clk_core, clears the SPI request registers and answer synchroniser asynchronously; clk_spi runs only during a transfer, and no SPI transfer may be in progress while rst_n rises (Windflower-DTU interface, SPI), so the release meets no clk_spi edge; not verified by structure"
 
 # decks.extra_rules is not set here, so a full run takes sign-off's default and runs the kit's extra DRC rules
 # (run 030: 863 rules against 591 without them, about an hour longer). A --release run of over 10,000 cells

@@ -245,24 +245,18 @@ foreach net [$block getNets] {
 puts "cts: $moved_buffers top-tree buffers moved to their loads"
 
 # Delay the gates' tree and the ungated registers' tree, each behind a chain of its own
-# The built trees reach the registers 2.59 ns from the pad on the mean and 2.98 ns at most at the slow
-# corner, and the SRAM branch 1.91 ns, a lead of 0.67 ns. A delay ahead of the register trees moves the lead
-# into 1.0 to 1.5 ns. Up to run 025 one sg13g2_dlygate4sd3_1 (0.82 ns at slow) fed both trees that the tree
-# builder makes from clk_core: the clock gates' tree (clkbuf_0_core_clk_core) and the ungated registers'
-# tree (clkbuf_regs_0_clk_core). On run 025's extracted layout at slow the lead was 1.281 ns, but the
-# ungated registers ended at 3.576 ns and the gated ones at 3.713 ns, against the 3.5 ns bound: six buffer
-# levels, the gate and two buffers after it put the gated registers later than the ungated tree's twelve
-# levels. So each tree gets its own chain from the pad net, both at the first root's place:
-# - the ungated registers' tree: sg13g2_dlygate4sd2_1 and sg13g2_buf_1 (ungated registers at 3.293 ns mean
-#   and 3.470 ns at most on this stage's estimate of run 025's placement, against 3.469 and 3.646 ns);
-# - the gates' tree: sg13g2_dlygate4sd2_1, sg13g2_buf_1 and a sg13g2_buf_16 for the wire to the tree's root
-#   (gated registers at 3.245 ns mean and 3.567 ns at most on the estimate, with the large gated trees
-#   rebuilt below, against 3.505 and 3.890 ns).
-# On that estimate the lead is 0.933 ns. Run 025's extracted layout read the lead 0.144 ns above its
-# estimate, the latest ungated register 0.070 ns and the latest gated one 0.177 ns under theirs, which puts
-# this tree near a lead of 1.08 ns and its latest register near 3.40 ns. The estimate moved the latest
-# ungated register by up to 0.07 ns between variants that did not touch its chain, so finer steps were not
-# taken (runs/027-tree-experiments.txt).
+# The built trees reach the registers about 1.5 ns after the SRAM branch at slow without a delay, so a chain
+# ahead of each register tree sets the SRAM lead (1.0 to 1.5 ns on the mean), while clk_core's latest
+# register must stay within 3.5 ns at its late, derated arrival. Both chains stand at the first root's place:
+# - the ungated registers' tree (clkbuf_regs_0_clk_core): sg13g2_dlygate4sd1_1 and sg13g2_buf_1;
+# - the clock gates' tree (clkbuf_0_core_clk_core): sg13g2_dlygate4sd1_1, sg13g2_buf_2 and a sg13g2_buf_16
+#   for the wire to the tree's root. The gated registers sit three buffers and the gate deeper than the
+#   ungated ones, so their chain is the faster of the two.
+# On this stage's estimate of the placement at commit 5524ec4 the chains of release 1.0 (sg13g2_dlygate4sd2_1
+# in both, sg13g2_buf_1 in the gates' chain) put the latest gated register at 3.567 ns and the latest ungated
+# one at 3.470 ns (mean), and these put them at 3.405 and 3.377 ns with a lead of 0.882 ns. Run 030's
+# extracted layout read its latest register 0.106 ns under this estimate and its lead 0.141 ns over it
+# (runs/031-tree-experiments.txt).
 set register_roots {}
 foreach iterm [$core_net getITerms] {
     set inst [$iterm getInst]
@@ -279,12 +273,12 @@ if {$gate_root eq "NULL" || [[$gate_root findITerm A] getNet] ne [[$register_roo
     error "cts: clkbuf_0_core_clk_core is not a load of [$register_root getName]"
 }
 lassign [pin_center [lindex $register_roots 0]] root_x root_y
-set register_delay_net [add_clock_buffer clk_core_register_delay sg13g2_dlygate4sd2_1 $root_x $root_y $core_net]
+set register_delay_net [add_clock_buffer clk_core_register_delay sg13g2_dlygate4sd1_1 $root_x $root_y $core_net]
 set register_chain_net [add_clock_buffer clk_core_register_buffer sg13g2_buf_1 $root_x $root_y $register_delay_net]
 [lindex $register_roots 0] disconnect
 [lindex $register_roots 0] connect $register_chain_net
-set gate_delay_net [add_clock_buffer clk_core_gate_delay sg13g2_dlygate4sd2_1 $root_x $root_y $core_net]
-set gate_buffer_net [add_clock_buffer clk_core_gate_buffer sg13g2_buf_1 $root_x $root_y $gate_delay_net]
+set gate_delay_net [add_clock_buffer clk_core_gate_delay sg13g2_dlygate4sd1_1 $root_x $root_y $core_net]
+set gate_buffer_net [add_clock_buffer clk_core_gate_buffer sg13g2_buf_2 $root_x $root_y $gate_delay_net]
 set gate_chain_net [add_clock_buffer clk_core_gate_driver sg13g2_buf_16 $root_x $root_y $gate_buffer_net]
 [$gate_root findITerm A] disconnect
 [$gate_root findITerm A] connect $gate_chain_net
@@ -415,13 +409,19 @@ set sram_root_net [add_clock_buffer clk_core_sram_root sg13g2_buf_16 {*}$root_po
 set hub_net [add_clock_chain clk_core_sram_hub $root_point $hub $sram_root_net]
 
 # Build both subtrees behind equal chains, each chain's last buffer at its subtree's top
+# Each west leaf loads two SRAMs' clock pins along a channel and took 0.20 to 0.23 ns as a sg13g2_buf_8 on
+# run 023's extracted layout, against the north leaves' 0.11 ns, so the north group waited behind a buffer
+# to match. A sg13g2_buf_16 at each west leaf matches them without it, and on this stage's estimate of the
+# placement at commit 5524ec4 it brought the SRAMs' mean arrival from 2.341 to 2.272 ns (spread 0.066 ns).
+set leaf_master(west) sg13g2_buf_16
+set leaf_master(north) sg13g2_buf_8
 foreach group {west north} top [list $west_top $north_top] mids [list $west_mids $north_mids] {
     set top_net [add_clock_chain clk_core_sram_$group $hub $top $hub_net $group_chain_buffers]
     set leaf_index 0
     foreach mid $mids mid_index {0 1} {
         set mid_net [add_clock_buffer clk_core_sram_${group}_mid_$mid_index sg13g2_buf_16 {*}[lindex $mid 0] $top_net]
         foreach leaf [lindex $mid 1] {
-            set leaf_net [add_clock_buffer clk_core_sram_${group}_leaf_$leaf_index sg13g2_buf_8 {*}[lindex $leaf 0] $mid_net]
+            set leaf_net [add_clock_buffer clk_core_sram_${group}_leaf_$leaf_index $leaf_master($group) {*}[lindex $leaf 0] $mid_net]
             foreach pin [lindex $leaf 1] { $pin connect $leaf_net }
             incr leaf_index
         }
@@ -429,32 +429,6 @@ foreach group {west north} top [list $west_top $north_top] mids [list $west_mids
     puts "cts: $group SRAM subtree: $leaf_index leaves"
 }
 
-# Delay the north group behind a delay cell at its chain's first buffer
-# Equal wire lengths did not give equal delays. On run 023's extracted layout at slow, the west leaves'
-# inputs came 0.09 to 0.15 ns after their middle buffers' outputs (560 to 930 um of wire, the longest
-# where the PHY synchronizer's fence pushed clk_core_sram_west_mid_0 184 um off its leaves' centre), and
-# the west leaves, on those slower edges and each loading two SRAMs' clock pins along a channel, took 0.20
-# to 0.23 ns against the north leaves' 0.11 ns. So the north SRAM clock pins came at 1.795 to 1.798 ns and
-# the west ones at 1.965 to 2.054 ns, a spread of 0.259 ns against the 0.15 ns bound; the placement
-# estimate gave the same order at 0.03 to 0.07 ns. In run 024 one sg13g2_dlygate4sd1_1 ahead of
-# clk_core_sram_north_chain_1 took 0.30 ns on the extracted layout, not the 0.22 ns of its Liberty at a light
-# load, and put the north pins at 2.144 to 2.147 ns against the west ones' 1.910 to 2.025 ns (spread 0.238 ns).
-# Timing run 024's final layout and parasitics with that cell swapped (scripts/clock_paths.tcl's timer
-# setup, slow corner) put the north pins at 2.036 to 2.039 ns behind sg13g2_buf_1, 1.982 to 1.985 ns behind
-# sg13g2_buf_2 and 1.978 to 1.981 ns behind sg13g2_buf_4 (runs/025-north-delay.txt). sg13g2_buf_2 puts
-# them in the middle of the west ones' range, a spread of 0.115 ns, and gives the north SRAMs' input hold
-# back most of the delay cell's time.
-set north_first [$block findInst clk_core_sram_north_chain_1]
-if {$north_first eq "NULL"} { error "cts: no clk_core_sram_north_chain_1" }
-set north_first_input [$north_first findITerm A]
-set north_delay_net [add_clock_buffer clk_core_sram_north_delay sg13g2_buf_2 \
-    {*}[$north_first getLocation] [$north_first_input getNet]]
-$north_first_input disconnect
-$north_first_input connect $north_delay_net
-set north_delay [$block findInst clk_core_sram_north_delay]
-[$north_delay findITerm VDD] connect [$block findNet VDD]
-[$north_delay findITerm VSS] connect [$block findNet VSS]
-set_dont_touch [get_cells clk_core_sram_north_delay]
 
 # Chain from the root to the divider, and a delay cell beside the divider
 # In shift mode the divider is one of clk_core's port registers. Behind the smallest delay cell

@@ -1037,6 +1037,92 @@ module windflower_tb;
     $display("%0.1f ns: output window ends, %0d words in %0d out_clk cycles", $realtime, rate_words, rate_edges);
   endtask
 
+  // Power window of the workload run, at the peak that the grid is sized for. The output is faster than the
+  // input, so it stays saturated only while a backlog drains, and the window must close before that runs out.
+  // The backlog of 40 us with out_ready low, plus the output measurement's own hold, lasted at least 48 us
+  // at the output in seeds 1 to 16.
+  localparam real BACKLOG_NS = 40_000.0;
+  localparam real WINDOW_NS = 30_000.0;
+  bit power_window = 1'b0;
+  int window_output_misses = 0;
+  int window_input_misses = 0;
+  int window_unlocked = 0;
+  longint window_out_edges = 0;
+  longint window_phy_edges = 0;
+
+  function automatic int resent_dtus(int l);
+    return senders[l].transmissions - senders[l].new_dtus;
+  endfunction
+
+  // check every output transfer of the window
+  always @(posedge out_clk)
+    if (power_window) begin
+      window_out_edges++;
+      if (!last_sample[38] || !last_ready) begin
+        if (window_output_misses == 0)
+          fail($sformatf("no word left the output in a power window cycle (out_valid %b, out_ready %b)",
+                         last_sample[38], last_ready));
+        window_output_misses++;
+      end
+    end
+
+  // check every PHY cycle of the window
+  always @(posedge phy_clk)
+    if (power_window) begin
+      window_phy_edges++;
+      if (phy_valid !== 1'b1) begin
+        if (window_input_misses == 0)
+          fail("the PHY delivered no word in a power window cycle");
+        window_input_misses++;
+      end
+      for (int l = 0; l < 4; l++)
+        if (!models[l].locked) begin
+          if (window_unlocked == 0)
+            fail($sformatf("line %0d is not locked in the power window", l));
+          window_unlocked++;
+        end
+    end
+
+  task automatic run_power_window(input real length);
+    int first[4];
+    int resent[4];
+    logic [31:0] value;
+
+    // open on a whole nanosecond, so that the printed times are exact
+    wait_ns($ceil($realtime) - $realtime);
+    for (int l = 0; l < 4; l++)
+      first[l] = resent_dtus(l);
+
+    // Make each line's next new DTU uncorrectable and resend it after one more, because a random
+    // error rate alone leaves a line without a retransmission in some windows.
+    for (int l = 0; l < 4; l++)
+      senders[l].force_next(1, 0, 1);
+    power_window = 1;
+    $display("FIGURE workload_start_ns %0d", int'($realtime));
+    wait_ns(length);
+    power_window = 0;
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    $display("%0.1f ns: power window of %0.1f us, %0d out_clk and %0d phy_clk cycles", $realtime, length / 1000.0,
+             window_out_edges, window_phy_edges);
+    $display("%0.1f ns: %0d window cycles without an output word, %0d without a PHY word, %0d unlocked", $realtime,
+             window_output_misses, window_input_misses, window_unlocked);
+    if (window_out_edges == 0 || window_phy_edges == 0)
+      fail("the power window saw no clock edge");
+
+    // count the retransmissions started inside the window
+    for (int l = 0; l < 4; l++) begin
+      resent[l] = resent_dtus(l) - first[l];
+      $display("%0.1f ns: line %0d retransmitted %0d DTUs in the power window", $realtime, l, resent[l]);
+      if (resent[l] < 1)
+        fail($sformatf("line %0d retransmitted no DTU in the power window", l));
+    end
+
+    // check the chip's own lock flags
+    spi_read(REG_CHIP_STATUS, value);
+    if (value[3:0] !== 4'hF)
+      fail($sformatf("CHIP_STATUS 0x%08x after the power window, expected every line locked", value));
+  endtask
+
   // Compare every register with the document's reset value
   task automatic check_reset_values();
     foreach (chip_registers[i])
@@ -1120,30 +1206,32 @@ module windflower_tb;
     longint dropped;
     int in_rate;
     int out_rate;
-    real start;
+    half_slot_dtus = 1'b1;
     bench_start(0);
     for (int l = 0; l < 4; l++)
       setup_planned_line(l);
     for (int l = 0; l < 4; l++)
       feed[l] = 1;
     length_max = 700;
-    start = $realtime;
-    $display("FIGURE workload_start_ns %0d", int'(start));
     traffic_on = 1;
     measure_input = 1;
     wait_dtus(3);
     for (int l = 0; l < 4; l++) begin
-      start_errors(l, 15);
+      start_errors(l, 30);
       senders[l].delay_min = 1;
       senders[l].delay_max = 3;
     end
     $display("%0.1f ns: all lines locked and retransmitting", $realtime);
-    wait_ns(8000.0);
+    wait_ns(5000.0);
+
+    // build a backlog with out_ready low, then measure the output rate as it starts to drain
+    $display("%0.1f ns: out_ready low to build a backlog", $realtime);
+    ready_mode = 1;
+    wait_ns(BACKLOG_NS);
     measure_output();
-    wait_ns(8000.0);
-    measure_output();
-    wait_ns(8000.0);
-    $display("FIGURE workload_end_ns %0d", int'($realtime));
+
+    run_power_window(WINDOW_NS);
+
     drain_lines(1);
     wait_delivered(100_000.0);
     spi_read(REG_PHY_DROPPED, phy_dropped);

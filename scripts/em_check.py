@@ -32,9 +32,11 @@ parser.add_argument("--worst", type=int, default=20)
 args = parser.parse_args()
 
 # Scale factor
-# signoff solves the grid at the workload's power, which is the average over the measured window of the
-# sustained workload run. That run is the peak that the targets define, and DCCURRENTDENSITY AVERAGE is
-# an average limit, so the solved currents are taken as peak and multiplied by 1.25.
+# signoff solves the grid at the workload run's power, averaged over its power window. In that window every
+# line is locked and retransmitting, the PHY delivers a word in every phy_clk cycle, and the output takes a
+# word in every out_clk cycle while a backlog drains, which is the peak that the targets define. The bench
+# fails a run that misses any of these. DCCURRENTDENSITY AVERAGE is an average limit, so the solved currents
+# are taken as peak and multiplied by 1.25.
 scale = args.scale
 derate = args.derate
 

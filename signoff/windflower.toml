@@ -63,6 +63,8 @@ files = ["tb/wf_sram_fault.sv", "tb/wf_ref_model.sv", "tb/windflower_tb.sv"]
 defines = ["WF_NSLOTS=29"]
 plusargs = ["+test=slots"]
 
+# The workload run prints its power window, in which every line is locked, retransmitting and fed at the full
+# PHY rate while the output drains a backlog in every cycle
 [power]
 mode = "func"
 workload = "test=workload"

@@ -249,14 +249,12 @@ puts "cts: $moved_buffers top-tree buffers moved to their loads"
 # ahead of each register tree sets the SRAM lead (1.0 to 1.5 ns on the mean), while clk_core's latest
 # register must stay within 3.5 ns at its late, derated arrival. Both chains stand at the first root's place:
 # - the ungated registers' tree (clkbuf_regs_0_clk_core): sg13g2_dlygate4sd1_1 and sg13g2_buf_1;
-# - the clock gates' tree (clkbuf_0_core_clk_core): sg13g2_dlygate4sd1_1, sg13g2_buf_2 and a sg13g2_buf_16
-#   for the wire to the tree's root. The gated registers sit three buffers and the gate deeper than the
-#   ungated ones, so their chain is the faster of the two.
-# On this stage's estimate of the placement at commit 5524ec4 the chains of release 1.0 (sg13g2_dlygate4sd2_1
-# in both, sg13g2_buf_1 in the gates' chain) put the latest gated register at 3.567 ns and the latest ungated
-# one at 3.470 ns (mean), and these put them at 3.405 and 3.377 ns with a lead of 0.882 ns. Run 030's
-# extracted layout read its latest register 0.106 ns under this estimate and its lead 0.141 ns over it
-# (runs/031-tree-experiments.txt).
+# - the clock gates' tree (clkbuf_0_core_clk_core): sg13g2_dlygate4sd1_1, sg13g2_buf_1 and a sg13g2_buf_16
+#   for the wire to the tree's root.
+# On this stage's estimate, release 1.0's chains (sg13g2_dlygate4sd2_1 in both) put clk_core's latest
+# register at 3.567 ns on the mean with a lead of 0.933 ns on the placement of commit 5524ec4, and the
+# smaller delay cell moves the latest register and the lead down together. Which tree ends last depends on
+# the placement (runs/031-tree-experiments.txt).
 set register_roots {}
 foreach iterm [$core_net getITerms] {
     set inst [$iterm getInst]
@@ -273,12 +271,33 @@ if {$gate_root eq "NULL" || [[$gate_root findITerm A] getNet] ne [[$register_roo
     error "cts: clkbuf_0_core_clk_core is not a load of [$register_root getName]"
 }
 lassign [pin_center [lindex $register_roots 0]] root_x root_y
+
+# Keep the chains and the register tree's first buffer out of the PHY crossing's fence
+# The tree builder's wire buffer on the pad net can stand inside the fence. The legalizer then put it and
+# the chains up to 400 um apart, and the chain's sg13g2_buf_1 drove that wire (0.52 ns). The chains and that
+# buffer go together, 10 um outside the nearest edge of any exclusive region that holds their point.
+set clearance [ord::microns_to_dbu 10.0]
+foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} continue
+    foreach box [$region getBoundaries] {
+        set x_min [expr {[$box xMin] - $clearance}]
+        set y_min [expr {[$box yMin] - $clearance}]
+        set x_max [expr {[$box xMax] + $clearance}]
+        set y_max [expr {[$box yMax] + $clearance}]
+        if {$root_x <= $x_min || $root_x >= $x_max || $root_y <= $y_min || $root_y >= $y_max} continue
+        set moves [list [list [expr {$root_x - $x_min}] $x_min $root_y] [list [expr {$x_max - $root_x}] $x_max $root_y] \
+            [list [expr {$root_y - $y_min}] $root_x $y_min] [list [expr {$y_max - $root_y}] $root_x $y_max]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] shift root_x root_y
+        puts [format "cts: register chains moved %.1f um out of region %s" [ord::dbu_to_microns $shift] [$region getName]]
+    }
+}
+$register_root setLocation [expr {int($root_x)}] [expr {int($root_y)}]
 set register_delay_net [add_clock_buffer clk_core_register_delay sg13g2_dlygate4sd1_1 $root_x $root_y $core_net]
 set register_chain_net [add_clock_buffer clk_core_register_buffer sg13g2_buf_1 $root_x $root_y $register_delay_net]
 [lindex $register_roots 0] disconnect
 [lindex $register_roots 0] connect $register_chain_net
 set gate_delay_net [add_clock_buffer clk_core_gate_delay sg13g2_dlygate4sd1_1 $root_x $root_y $core_net]
-set gate_buffer_net [add_clock_buffer clk_core_gate_buffer sg13g2_buf_2 $root_x $root_y $gate_delay_net]
+set gate_buffer_net [add_clock_buffer clk_core_gate_buffer sg13g2_buf_1 $root_x $root_y $gate_delay_net]
 set gate_chain_net [add_clock_buffer clk_core_gate_driver sg13g2_buf_16 $root_x $root_y $gate_buffer_net]
 [$gate_root findITerm A] disconnect
 [$gate_root findITerm A] connect $gate_chain_net

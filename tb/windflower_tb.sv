@@ -845,6 +845,31 @@ module windflower_tb;
     senders[l].paused = 0;
   endtask
 
+  // Resize a line, let it lock, and make its sender leave out one SID for good and send the next 200 DTUs back
+  // to back. The table fills once behind the gap, and every DTU after the skip must find a slot, down to the
+  // smallest DTU.
+  task automatic refill_after_skip(input int l, input int k, input int q);
+    logic [31:0] rejected;
+    logic [31:0] skipped;
+    logic [31:0] value;
+    resize_line(l, k, q);
+    wait_line_dtus(l, 20);
+    spi_read(line_reg(l, 9), rejected);
+    spi_read(line_reg(l, 11), skipped);
+    $display("%0.1f ns: line %0d never sends SID 0x%04x and sends the next 200 DTUs back to back", $realtime, l,
+             senders[l].next_sid);
+    senders[l].restart_at = int'(senders[l].next_sid);
+    senders[l].restart_to = int'(senders[l].next_sid + 16'd1);
+    wait_line_dtus(l, 200);
+    spi_read(line_reg(l, 9), value);
+    if (value != rejected)
+      fail($sformatf("line %0d K %0d, Q %0d: DTU_REJECTED grew by %0d after one lost SID", l, k, q,
+                     value - rejected));
+    spi_read(line_reg(l, 11), value);
+    if (value != skipped + 32'd1)
+      fail($sformatf("line %0d K %0d, Q %0d: SID_SKIPPED grew by %0d after one lost SID", l, k, q, value - skipped));
+  endtask
+
   // Wait until a line has no retransmission pending
   task automatic quiet_line(input int l);
     while (senders[l].retransmissions.size() > 0)
@@ -2085,6 +2110,26 @@ module windflower_tb;
     line_active[1] = 1;
     feed[1] = 1;
     expire_alone(1, 12);
+
+    // lose one SID at full rate with small DTUs, at the smallest size and on both sides of each spare-slot step
+    $display("%0.1f ns: line 1 alone at full rate loses one SID per DTU size", $realtime);
+    spi_write(line_reg(1, MAX_DELAY), 32'h0000_3000);
+    length_min = 20;
+    short_percent = 100;
+    refill_after_skip(1, 12, 1);
+    refill_after_skip(1, 4, 1);
+    refill_after_skip(1, 6, 1);
+    refill_after_skip(1, 8, 1);
+    refill_after_skip(1, 10, 1);
+    refill_after_skip(1, 14, 1);
+    refill_after_skip(1, 22, 1);
+    refill_after_skip(1, 24, 1);
+    drain_lines(1);
+    wait_delivered(100_000.0);
+    check_line(1);
+    spi_write(line_reg(1, MAX_DELAY), 32'h0000_0400);
+    length_min = 40;
+    short_percent = 30;
 
     for (int l = 0; l < 4; l++) begin
       line_active[l] = 1;

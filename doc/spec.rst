@@ -152,12 +152,40 @@ Release
 
 Gap skip
    While ``next_sid`` is neither held nor being received nor requested in the current cycle, it is skipped
-   (``next_sid`` advances by one and ``SID_SKIPPED`` counts one) in every cycle in which either some held DTU
-   has waited more than the line's ``MAX_DELAY`` ticks, or every slot is occupied. A SID that is being
-   received is never skipped, so a retransmitted DTU that arrives in time is released first, and every
-   receiving DTU still lies inside the window when it completes. The wait is measured against a deadline
-   stored per slot at completion (completion tick plus ``MAX_DELAY``), so a change of ``MAX_DELAY`` leaves
-   held DTUs as they were.
+   (``next_sid`` advances by one and ``SID_SKIPPED`` counts one) in every cycle in which some held DTU has
+   waited more than the line's ``MAX_DELAY`` ticks, every slot is occupied, or a DTU is held and at most R
+   slots are free. R, the number of spare slots, depends on the payload length P of the line's DTUs:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - P (bytes)
+        - spare slots R
+      * - 0
+        - 4
+      * - 1 to 2
+        - 3
+      * - 3 to 5
+        - 2
+      * - 6 to 18
+        - 1
+      * - 19 or more
+        - 0
+
+   A SID that is being received is never skipped, so a retransmitted DTU that arrives in time is released
+   first, and every receiving DTU still lies inside the window when it completes. The wait is measured
+   against a deadline stored per slot at completion (completion tick plus ``MAX_DELAY``), so a change of
+   ``MAX_DELAY`` leaves held DTUs as they were.
+
+   The spare slots let a line at full rate keep every DTU that follows a skip. The slot of the first DTU
+   released after the skip can be allocated again L = 8 + ceil(P / 8) cycles after the accept that
+   filled the table to its skip level (9 cycles for P = 0). That time covers the skip, the registered
+   release offer, the extractor's read of the slot and the free when the last word returns. After that,
+   slots are freed faster than a line can ask for them. A line at one word per ``phy_clk`` asks for a slot
+   every 0.5875 x (P + 4) cycles, because a PHY word carries 2 bytes and lasts 1.175 core cycles. R is the
+   smallest number for which (R + 1) x 0.5875 x (P + 4) >= L + 2, which leaves 2 cycles of margin for a
+   request that the CDC FIFO brings one cycle early. The pad byte of an odd K only lengthens the interval.
+   The spare slots shorten the reorder depth for small DTUs to ``NSLOTS`` - R.
 
 Discontinuity
    A skip or a relock marks a discontinuity. The mark travels with the next DTU released, and the extractor

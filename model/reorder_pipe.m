@@ -71,6 +71,7 @@ var
   held_count: Count;
   other_count: Count;
   discard_pending: 0..DISCARD_MAX;
+  spare: 0..1;
 
   -- sender and wf_delin
   epoch: Epoch;
@@ -237,6 +238,9 @@ begin
       next_busy := true;
     end;
   end;
+  if held_count > 0 & held_count + other_count + spare >= NSLOTS then
+    full := true;
+  end;
   skip := started & !lock & !next_busy & (any_expired | full);
 
   -- look up the slot of next_sid
@@ -374,8 +378,11 @@ begin
   last_lock := locks;
 end;
 
+-- start with no spare slot or with one, as small DTUs keep at a full-table skip
+ruleset spare_slots: 0..1 do
 startstate
 begin
+  spare := spare_slots;
   for i: Slot do
     clear_slot(i);
   end;
@@ -409,6 +416,7 @@ begin
   undefine last_index;
   last_lock := 0;
   gap_closed := 0;
+end;
 end;
 
 -- A request is none, the next new DTU, a new DTU after one or two lost ones, or a retransmission

@@ -117,6 +117,28 @@ module wf_reorder
   assign outside = !first && !in_window && !recent;
   assign accept = req_valid && !duplicate && !outside && found;
 
+  // A DTU of up to 18 payload bytes at full rate asks for a slot before the first slot released after a
+  // skip is free again, so the table counts as full while a few slots are still free. The level is
+  // registered from the payload length to keep the skip path short. The early level needs a held DTU,
+  // because releasing slots alone must never start a run of skips.
+  logic [6:0] full_level;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_level <= 7'(NSLOTS);
+    end else if (rel_len == 10'd0) begin
+      full_level <= 7'(NSLOTS - 4);
+    end else if (rel_len <= 10'd2) begin
+      full_level <= 7'(NSLOTS - 3);
+    end else if (rel_len <= 10'd5) begin
+      full_level <= 7'(NSLOTS - 2);
+    end else if (rel_len <= 10'd18) begin
+      full_level <= 7'(NSLOTS - 1);
+    end else begin
+      full_level <= 7'(NSLOTS);
+    end
+  end
+
   // skip next_sid while it is missing and a held DTU has expired or the table is full
   logic next_busy;
   logic any_expired;
@@ -124,7 +146,8 @@ module wf_reorder
 
   assign next_busy = |(live & next_match) || (req_valid && req_sid == next_sid);
   assign any_expired = |(held & expired);
-  assign skip = started && !lock && !next_busy && (any_expired || &occupied);
+  assign skip = started && !lock && !next_busy
+              && (any_expired || &occupied || (held_count != 7'd0 && slots_used >= full_level));
 
   // complete a DTU
   logic done_stale;

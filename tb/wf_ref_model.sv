@@ -792,6 +792,21 @@ package wf_ref_model;
       return 0;
     endfunction
 
+    // Occupied slots at which the table counts as full for a skip: small DTUs keep spare slots
+    function int full_level();
+      int payload;
+      payload = payload_bytes();
+      if (payload == 0)
+        return nslots - 4;
+      if (payload <= 2)
+        return nslots - 3;
+      if (payload <= 5)
+        return nslots - 2;
+      if (payload <= 18)
+        return nslots - 1;
+      return nslots;
+    endfunction
+
     // Release in SID order and skip SIDs that are lost or that a full table forces out
     function void try_release();
       bit receiving;
@@ -802,7 +817,7 @@ package wf_ref_model;
           held.delete(int'(next_sid));
           next_sid++;
         end else if (!receiving && !first_pending && held.num() > 0
-                     && (lost.exists(int'(next_sid)) || slots_used() >= nslots)) begin
+                     && (lost.exists(int'(next_sid)) || slots_used() >= full_level())) begin
           count[SID_SKIPPED]++;
           lost.delete(int'(next_sid));
           discontinuity = 1;

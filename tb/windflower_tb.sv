@@ -862,12 +862,15 @@ module windflower_tb;
     senders[l].restart_to = int'(senders[l].next_sid + 16'd1);
     wait_line_dtus(l, 200);
     spi_read(line_reg(l, 9), value);
-    if (value != rejected)
-      fail($sformatf("line %0d K %0d, Q %0d: DTU_REJECTED grew by %0d after one lost SID", l, k, q,
-                     value - rejected));
+    rejected = value - rejected;
     spi_read(line_reg(l, 11), value);
-    if (value != skipped + 32'd1)
-      fail($sformatf("line %0d K %0d, Q %0d: SID_SKIPPED grew by %0d after one lost SID", l, k, q, value - skipped));
+    skipped = value - skipped;
+    $display("%0.1f ns: line %0d K %0d, Q %0d: DTU_REJECTED grew by %0d, SID_SKIPPED by %0d", $realtime, l, k, q,
+             rejected, skipped);
+    if (rejected != 0)
+      fail($sformatf("line %0d K %0d, Q %0d: DTU_REJECTED grew by %0d after one lost SID", l, k, q, rejected));
+    if (skipped != 1)
+      fail($sformatf("line %0d K %0d, Q %0d: SID_SKIPPED grew by %0d after one lost SID", l, k, q, skipped));
   endtask
 
   // Wait until a line has no retransmission pending

@@ -1,6 +1,6 @@
-# The kit's extra DRC rules on the release GDS, run once for each release with --only drc and an output
-# folder of its own (make drc-extra); everything else is as in the main configuration.
-include = "signoff/windflower.toml"
+# The kit's extra DRC rules on the GDS, with --only drc and an output folder of their own (make drc-extra);
+# everything else is as in the main configuration.
+include = ["signoff/windflower.limits.toml", "signoff/windflower-common.toml"]
 name = "windflower-extra-drc"
 
 [decks]

@@ -198,6 +198,30 @@ $(BUILD)/eco/repair.odb: $(BUILD)/eco/inputs.sha
 	if [ "$(ECO_SLOW)" = 0 ]; then cp $(BUILD)/eco/func_fast.odb $@; exit 0; fi; \
 	$(call eco_session,slow,eco/func_fast.odb,eco/repair.odb)
 
+# Hold in shift mode at slow, on parasitics extracted after the function-mode sessions
+# On run 031's layout the PHY clock mux's delay cell (clk_core_phy_mux_delay) stood 370 um from the mux after
+# legalization, and in shift mode its 0.74 ns edge put the clk_phy registers 1.0 to 1.3 ns after the clk_core
+# registers at slow on the extracted layout: hold -0.603 ns at the PHY FIFO's scan inputs, which the hold
+# stage's placement estimate had met. This session repairs shift-mode hold on the extracted layout, then
+# antennas in a session of their own, as the other sessions do. ECO_SHIFT=0 leaves it out.
+ECO_SHIFT ?= 1
+$(BUILD)/eco/shift_inputs.sha: FORCE $(BUILD)/eco/repair.odb flow/eco.tcl flow/eco_route.tcl flow/eco_antenna.tcl \
+		flow/layers.tcl flow/extract.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
+		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
+	$(call stamp,$(ECO) $(ECO_SHIFT))
+
+$(BUILD)/eco/shift.odb: $(BUILD)/eco/shift_inputs.sha
+	@mkdir -p $(BUILD)/eco $(BUILD)/reports $(BUILD)/logs
+	@if [ "$(ECO)" = 0 ] || [ "$(ECO_SHIFT)" = 0 ]; then \
+		echo "eco: shift-mode session left out"; cp $(BUILD)/eco/repair.odb $@; exit 0; \
+	fi; \
+	EXTRACT_INPUT=eco/repair.odb EXTRACT_OUTPUT=eco/in_shift \
+		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_shift.log && \
+	FLOW_MODE=shift FLOW_CORNER=slow ECO_INPUT=eco/repair.odb ECO_SPEF=eco/in_shift ECO_OUTPUT=eco/shift_slow_routed.odb \
+		$(call TIME,eco_shift_slow) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_shift_slow.log && \
+	FLOW_MODE=shift FLOW_CORNER=slow ECO_INPUT=eco/shift_slow_routed.odb ECO_OUTPUT=eco/shift.odb \
+		$(call TIME,eco_antenna_shift) $(OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $(BUILD)/logs/eco_antenna_shift.log
+
 # The ECO's last session: hold repair at fast once more, since each antenna session routes the clock trunks
 # again from scratch and so moves clock arrivals (run 022: the slow session's trunk route left hold at fast
 # 0.011 ns short), then the open-net check and repair passes of flow/eco_final.sh, which route again only the
@@ -207,7 +231,7 @@ $(BUILD)/eco/repair.odb: $(BUILD)/eco/inputs.sha
 # stopped. flow/eco_finish.tcl now routes every trunk from scratch when any is open, as the antenna sessions
 # do, and has not yet run in that form.
 ECO_FINAL ?= 0
-$(BUILD)/eco/final_inputs.sha: FORCE $(BUILD)/eco/repair.odb flow/eco_final.sh flow/eco.tcl flow/eco_finish.tcl \
+$(BUILD)/eco/final_inputs.sha: FORCE $(BUILD)/eco/shift.odb flow/eco_final.sh flow/eco.tcl flow/eco_finish.tcl \
 		flow/eco_route.tcl scripts/spef_open_nets.py flow/layers.tcl flow/extract.tcl flow/spef.tcl flow/corner.tcl \
 		flow/scenes.tcl flow/timing_report.tcl flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp,$(ECO) $(ECO_FINAL))
@@ -215,7 +239,7 @@ $(BUILD)/eco/final_inputs.sha: FORCE $(BUILD)/eco/repair.odb flow/eco_final.sh f
 $(BUILD)/eco/windflower.odb: $(BUILD)/eco/final_inputs.sha
 	@mkdir -p $(BUILD)/eco $(BUILD)/reports $(BUILD)/logs
 	@if [ "$(ECO)" = 0 ] || [ "$(ECO_FINAL)" = 0 ]; then \
-		echo "eco: last session left out"; cp $(BUILD)/eco/repair.odb $@; exit 0; \
+		echo "eco: last session left out"; cp $(BUILD)/eco/shift.odb $@; exit 0; \
 	fi; \
 	OPENROAD="$(OPENROAD)" PYTHON=$(PYTHON) flow/eco_final.sh $(BUILD) 2>&1 | tee $(BUILD)/logs/eco_final.log
 

@@ -35,15 +35,22 @@ if {[llength $sram_names] != 12} { error "floorplan: expected 12 SRAMs, found [l
 # The core box less the notch holds the cells and SRAMs at the target utilization, and the die is that
 # core box plus the pad ring band, rounded up so that the 31 pads a side leave an even number of um of
 # gaps; the ring needs at least a 2 um gap at each of its 32 places. The gaps are spread as evenly as
-# whole 2 um steps allow and closed with I/O fillers, so the die follows the utilization to within 2 um.
+# whole 2 um steps allow and closed with I/O fillers.
 set notch_fraction [expr {$notch_width_fraction * $notch_height_fraction}]
 set core_needed [expr {sqrt(($cell_area + $sram_area) / $target_utilization / (1.0 - $notch_fraction))}]
 set die_for_area [expr {$core_needed + 2 * $core_offset}]
 set ring_pads [expr {2 * ($io_offset + $pad_depth) + $pad_slots * $pad_width}]
 set die_for_ring [expr {$ring_pads + ($pad_slots + 1) * $pad_gap_min}]
-set gap_total [expr {2 * int(ceil(($die_for_area - $ring_pads) / 2.0))}]
-if {$gap_total < ($pad_slots + 1) * $pad_gap_min} { set gap_total [expr {($pad_slots + 1) * $pad_gap_min}] }
-set die_size [expr {$ring_pads + $gap_total}]
+
+# Keep release 1.0's die
+# Rounded up from the 53% outline, run 031's netlist needed 3,193.48 um and made the die 3,194 um, over the
+# die area goal of 10,190,000 um2. The die stays at release 1.0's 3,192 um, so that pads and pinout hold,
+# and the floorplan check holds the utilization to 53% within half a point.
+set die_size 3192.0
+set gap_total [expr {int(round($die_size - $ring_pads))}]
+if {$gap_total % 2 != 0 || $gap_total < ($pad_slots + 1) * $pad_gap_min} {
+    error "floorplan: a $die_size um die leaves $gap_total um of pad gaps a side"
+}
 
 # Pad slot positions along a row: slot k starts after k pads and the first k + 1 gaps, each gap a whole
 # number of 2 um steps

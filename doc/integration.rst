@@ -74,14 +74,14 @@ Clocks
 duty cycle. In test mode ``phy_clk`` and ``spi_sclk`` are not used, because every flop runs on ``clk_core``.
 
 The FIFO entries of the PHY crossing ``u_phy_cdc`` are placed in a fence of about 359 um square east of the
-reorder column, between the first two line channels. In run 030 ``clk_phy`` reaches its latest register
-2.802 ns after the pad at slow, within the target of 3.5 ns, and spreads over 1.080 ns. Sign-off's clock check
-holds its port registers to their budget in every mode and corner.
+reorder column, between the first two line channels. In run 031 ``clk_phy`` reaches its latest register
+3.300 ns after the pad at slow at its late, derated arrival (3.117 ns on the mean), within the target of 3.5 ns.
+Sign-off's clock check holds its port registers to their budget in every mode and corner.
 
-In run 030 ``clk_core``'s latest register (``u_line0.u_rbuf.buffer_data[16]``, behind a clock gate) is clocked
-3.461 ns after the pad at slow, against 3.5 ns. The SRAM clock pins lead the registers' mean by 1.074 ns and
-spread over 0.097 ns against 0.15 ns (``make clock-check``). Every SRAM input meets hold at every corner in
-run 030's sign-off.
+In run 031 ``clk_core``'s latest register is clocked 3.867 ns after the pad at slow at its late arrival (3.657 ns
+on the mean), which misses the target of 3.5 ns. The SRAM clock pins lead the registers' mean by 1.045 ns and
+spread over 0.180 ns, which misses the bound of 0.15 ns (``make clock-check``). Every SRAM input meets hold at
+every corner in run 031's sign-off.
 
 Board loads and timing at the pins
 ----------------------------------
@@ -170,21 +170,23 @@ Power
      - figure
      - from
    * - workload (all four lines at full rate and retransmitting, output saturated), typical corner
-     - 103.41 mW, of which 15.06 mW in the pad cells
-     - sign-off power check, run 030
+     - 129.00 mW, of which 38.10 mW in the pad cells
+     - sign-off power check, run 031
    * - memory BIST against the workload, final netlist, typical corner
      - 96.05 mW against 109.94 mW (ratio 0.874)
      - ``make bist-power``, run 030
    * - static IR drop at the workload's power
-     - 0.67% on VDD, 0.47% on VSS (8.05 mV and 5.70 mV)
-     - sign-off IR check, run 030
+     - 0.65% on VDD, 0.48% on VSS (7.76 mV and 5.81 mV)
+     - sign-off IR check, run 031
    * - supply current density at 1.25 times the workload's current
-     - 0.497 mA/um on a VDD Metal1 rail, 82.9% of the check's limit (60% of the LEF's), and every wire and
+     - 0.498 mA/um on a VDD Metal1 rail, 83.0% of the check's limit (60% of the LEF's), and every wire and
        via within it
-     - ``make em-check``, run 030
+     - ``make em-check``, run 031
 
-The two workload figures differ because each check takes its activity from its own simulation of the
-workload. Neither includes ``wf_ana``, whose views state no power, and the IR drop of IOVDD and IOVSS was not
+The workload figures are averaged over the bench's power window, 30 us in which every line is locked and
+retransmitting, the PHY delivers a word on every ``phy_clk`` edge and the output takes a word on every
+``out_clk`` edge while a backlog drains. The two workload figures differ because each check takes its
+activity from its own simulation of the workload. Neither includes ``wf_ana``, whose views state no power, and the IR drop of IOVDD and IOVSS was not
 analysed.
 
 Test procedures

@@ -29,3 +29,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 028-release,1d7d6de,final (release run: make signoff from an empty build folder; full sign-off with --record; SIGNOFF FAIL only on the stale capacitance pending row),0.205,0,0.053,0,0 (clean),3730209,46358
 029-release,389fb66,final (release run: make signoff from an empty build folder; full sign-off with --record; SIGNOFF PASS and every own check passed),0.205,0,0.053,0,0 (clean),3730209,46358
 030-release,a3beb60,final (release run: make release from an empty build folder; make signoff with --record SIGNOFF PASS and every own check passed; signoff run --release SIGNOFF PASS; extra DRC rules clean),0.205,0,0.053,0,0 (clean),3730209,46358
+031-repair,642a08e,final (run in steps in one build folder; make signoff with --record SIGNOFF FAIL on the die area goal alone; clock check failed on late insertion 3.867 ns and SRAM spread 0.180 ns; em-check passed),0.077,0,0.004,0,0 (clean; extra rules in make drc-extra),3736541,47054

@@ -173,8 +173,8 @@ Power
      - 129.00 mW, of which 38.10 mW in the pad cells
      - sign-off power check, run 031
    * - memory BIST against the workload, final netlist, typical corner
-     - 96.05 mW against 109.94 mW (ratio 0.874)
-     - ``make bist-power``, run 030
+     - 96.01 mW against 136.83 mW (ratio 0.702)
+     - ``make bist-power``, run 031
    * - static IR drop at the workload's power
      - 0.65% on VDD, 0.48% on VSS (7.76 mV and 5.81 mV)
      - sign-off IR check, run 031

@@ -144,9 +144,12 @@ Own checks
 - Floorplan check: passed (53.1% at the floorplan, die 3,194.00 um).
 - ``make clock-check``: failed, as above.
 - ``make em-check``: passed.
+- ``make bist-power``: 96.01 mW against the workload's 136.83 mW in the same window (ratio 0.702), passed;
+  ``make bist-power-bad`` failed as it must (163.80 mW).
 
-The remaining own checks of ``make signoff`` are reported in the README, with the state they reached when
-these records were written. ``make drc-extra`` (the kit's extra rules on run 031's GDS) ran beside them.
+The later own checks (scan shift and four-state reset of the final netlist, ``gds-repro``,
+``gds-records-bad``) and ``make drc-extra`` (the kit's extra rules on run 031's GDS, beside them) are given
+below as far as they had ended when this record was written.
 
 Not run
 -------

@@ -21,6 +21,15 @@ each stage reran only where its inputs' content changed:
 4. ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` at commit 642a08e, whose flow stages were all up to
    date, and ``make drc-extra`` beside it.
 
+``make signoff`` took 4,716 s and exited with status 2, printing "signoff: failed: gds signoff-run
+clock-check". Its gds step failed on a race. ``make drc-extra``, started beside it in the same build folder,
+wrote the same content stamp at the same moment, and the step lost its temporary file
+(``rm: cannot remove 'build/flow/eco/final_inputs.sha.new'``). No stage reran. A ``make gds`` afterwards
+exited 0 with nothing to rebuild, and the GDS kept its time and its SHA-256,
+1cd9954b99e14855d6cfab786113eb7c205dbe4a68f7b40956702ee190a136a8. ``make gds-repro`` streamed the final
+database again to the same hash, and ``make gds-records-bad``, ``make handoff`` and ``make handoff-check``
+passed.
+
 Every stage's inputs at the end equal those of commit 642a08e, as the content stamps show, but a single
 ``make signoff`` from an empty build folder at that commit was not run. Stage times (s): synthesis 317,
 routing 1,941, ECO fast 32 + 408, ECO slow 412 + 740, ECO shift 387 + antenna 668, final 65,
@@ -147,15 +156,17 @@ Own checks
 - ``make bist-power``: 96.01 mW against the workload's 136.83 mW in the same window (ratio 0.702), passed;
   ``make bist-power-bad`` failed as it must (163.80 mW).
 
-The later own checks (scan shift and four-state reset of the final netlist, ``gds-repro``,
-``gds-records-bad``) and ``make drc-extra`` (the kit's extra rules on run 031's GDS, beside them) are given
-below as far as they had ended when this record was written.
+- Scan shift of the final netlist: 1,867 bits compared over 8 chains, passed.
+- Four-state reset of the final netlist: no control output unknown after reset, passed.
+
+``make drc-extra`` ran beside them, with the kit's extra rules on run 031's GDS (863 rules, 4 threads). It
+printed PASS (3 of 3 items) in 4,490 s, with no marker. The 1,108 Pad.fR markers inside the kit's black boxes
+are not counted, as in every run.
 
 Not run
 -------
 
 - ``signoff run --release``, since sign-off failed.
-- ``make gds-repro``, except as part of ``make signoff``.
 - The map overlay check.
 - ``runs/signoff.csv`` keeps run 030's figures, the signed-off release's. Run 031's ``--record`` figures are
   the ones in the table above.

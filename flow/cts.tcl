@@ -58,6 +58,27 @@ proc add_clock_buffer {name master x y input_net} {
     $inst setPlacementStatus PLACED
     return $net
 }
+# Move a point 10 um outside the nearest edge of any exclusive region that holds it or lies within 10 um
+# Clock and repair buffers join no region, so the legalizer would otherwise move a buffer that stands in a
+# fence to the nearest free site outside, which can lie hundreds of um away.
+proc clear_of_regions {point} {
+    lassign $point x y
+    set clearance [ord::microns_to_dbu 10.0]
+    foreach region [[ord::get_db_block] getRegions] {
+        if {[$region getRegionType] ne "EXCLUSIVE"} continue
+        foreach box [$region getBoundaries] {
+            set x_min [expr {[$box xMin] - $clearance}]
+            set y_min [expr {[$box yMin] - $clearance}]
+            set x_max [expr {[$box xMax] + $clearance}]
+            set y_max [expr {[$box yMax] + $clearance}]
+            if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} continue
+            set moves [list [list [expr {$x - $x_min}] $x_min $y] [list [expr {$x_max - $x}] $x_max $y] \
+                [list [expr {$y - $y_min}] $x $y_min] [list [expr {$y_max - $y}] $x $y_max]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] shift x y
+        }
+    }
+    return [list $x $y]
+}
 
 # Take the SRAM clock pins off the register tree
 # The SRAMs get a branch of their own from the pad, so that they are clocked about 1.25 ns ahead of the
@@ -243,18 +264,119 @@ foreach net [$block getNets] {
     incr moved_buffers
 }
 puts "cts: $moved_buffers top-tree buffers moved to their loads"
+detailed_placement
+
+# Hang each tree buffer on the nearest driver of its depth
+# The tree builder clusters by place without a sense of the SRAM column: on run 031's layout its buffers
+# in line 0's channel beside the west SRAMs (clkbuf_6_0_0 and clkbuf_6_1_0 of the ungated tree) drove
+# buffers in line 1's channel (clkbuf_8_3__f and clkbuf_8_6__f, 480 um up across a pair of SRAMs), which
+# drove leaves back in line 0's channel. Those leaves' registers were clk_core's latest on the extracted
+# layout, up to 3.657 ns on the mean against a bulk that ended near 3.2 ns (runs/031-clock-paths.txt).
+# Once the far buffers have moved and the trees are legalized, in both trees built here, from the deepest
+# level up, each buffer moves to the nearest buffer one level above it, within the fanout limit of 8,
+# where that is more than 100 um nearer than its own driver. Every buffer of a level stays the same number
+# of buffers from the root. A driver left without loads goes, with the tree builder's dummy loads on its
+# net. On global-route parasitics of run 031's placement this brought the latest register from 3.781 to
+# 3.250 ns on the mean (runs/033-tree-experiments.txt).
+proc tree_levels {root} {
+    set levels [list [list $root]]
+    set frontier [list $root]
+    while {1} {
+        set next {}
+        foreach buffer $frontier {
+            set net [[$buffer findITerm X] getNet]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match clkload* [$load getName]]} continue
+                if {[string match sg13g2_buf_* [[$load getMaster] getName]]} { lappend next $load }
+            }
+        }
+        if {[llength $next] == 0} break
+        lappend levels $next
+        set frontier $next
+    }
+    return $levels
+}
+proc input_loads {buffer} {
+    set count 0
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { incr count } }
+    return $count
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+set rehomed_buffers 0
+set removed_buffers 0
+foreach tree_root_name {clkbuf_regs_0_clk_core clkbuf_0_core_clk_core} {
+    set tree_root [$block findInst $tree_root_name]
+    if {$tree_root eq "NULL"} { error "cts: no tree root $tree_root_name" }
+    set levels [tree_levels $tree_root]
+    for {set level [expr {[llength $levels] - 1}]} {$level >= 2} {incr level -1} {
+        set drivers [lindex $levels [expr {$level - 1}]]
+        set children {}
+        foreach child [lindex $levels $level] {
+            set input [$child findITerm A]
+            set parent [net_driver [$input getNet]]
+            lappend children [list $child $parent [distance [pin_center $input] [pin_center [$parent findITerm X]]]]
+        }
+        set level_moves 0
+        foreach entry [lsort -integer -decreasing -index 2 $children] {
+            lassign $entry child parent own_distance
+            set input [$child findITerm A]
+            set best ""
+            set best_distance $own_distance
+            foreach driver $drivers {
+                if {$driver eq $parent || [input_loads $driver] >= 8} continue
+                set driver_distance [distance [pin_center $input] [pin_center [$driver findITerm X]]]
+                if {$driver_distance < $best_distance} {
+                    set best $driver
+                    set best_distance $driver_distance
+                }
+            }
+            if {$best eq "" || $own_distance - $best_distance <= [ord::microns_to_dbu 100.0]} continue
+            $input disconnect
+            $input connect [[$best findITerm X] getNet]
+            incr level_moves
+        }
+        # Remove the drivers that have nothing left but dummy loads
+        set kept {}
+        foreach driver $drivers {
+            set net [[$driver findITerm X] getNet]
+            set real_loads 0
+            set dummies {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[string match clkload* [[$iterm getInst] getName]]} { lappend dummies [$iterm getInst] } else { incr real_loads }
+            }
+            if {$real_loads > 0} { lappend kept $driver; continue }
+            foreach dummy $dummies { odb::dbInst_destroy $dummy }
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed_buffers
+        }
+        set levels [lreplace $levels [expr {$level - 1}] [expr {$level - 1}] $kept]
+        if {$level_moves > 0} { puts "cts: $tree_root_name level $level: $level_moves buffers moved to a nearer driver" }
+        incr rehomed_buffers $level_moves
+    }
+}
+puts "cts: $rehomed_buffers tree buffers moved to a nearer driver of their level, $removed_buffers drivers left without loads removed"
+
 
 # Delay the gates' tree and the ungated registers' tree, each behind a chain of its own
 # The built trees reach the registers about 1.5 ns after the SRAM branch at slow without a delay, so a chain
 # ahead of each register tree sets the SRAM lead (1.0 to 1.5 ns on the mean), while clk_core's latest
 # register must stay within 3.5 ns at its late, derated arrival. Both chains stand at the first root's place:
 # - the ungated registers' tree (clkbuf_regs_0_clk_core): sg13g2_dlygate4sd1_1 and sg13g2_buf_1;
-# - the clock gates' tree (clkbuf_0_core_clk_core): sg13g2_dlygate4sd1_1, sg13g2_buf_1 and a sg13g2_buf_16
+# - the clock gates' tree (clkbuf_0_core_clk_core): sg13g2_dlygate4sd2_1, sg13g2_buf_1 and a sg13g2_buf_16
 #   for the wire to the tree's root.
-# On this stage's estimate, release 1.0's chains (sg13g2_dlygate4sd2_1 in both) put clk_core's latest
-# register at 3.567 ns on the mean with a lead of 0.933 ns on the placement of commit 5524ec4, and the
-# smaller delay cell moves the latest register and the lead down together. Which tree ends last depends on
-# the placement (runs/031-tree-experiments.txt).
+# With the trees' buffers hung on the nearest driver of their level, the ungated tree ends last on
+# global-route parasitics of run 031's placement (3.250 ns against the gated tree's 3.134 ns on the mean),
+# so the gates' chain takes the larger delay cell: the lead rises from 0.923 to 0.958 ns there and the
+# latest register stays. The larger cell in both chains as well raised the latest register to 3.365 ns
+# for a lead of 1.009 ns (runs/033-tree-experiments.txt).
 set register_roots {}
 foreach iterm [$core_net getITerms] {
     set inst [$iterm getInst]
@@ -276,27 +398,19 @@ lassign [pin_center [lindex $register_roots 0]] root_x root_y
 # The tree builder's wire buffer on the pad net can stand inside the fence. The legalizer then put it and
 # the chains up to 400 um apart, and the chain's sg13g2_buf_1 drove that wire (0.52 ns). The chains and that
 # buffer go together, 10 um outside the nearest edge of any exclusive region that holds their point.
-set clearance [ord::microns_to_dbu 10.0]
-foreach region [$block getRegions] {
-    if {[$region getRegionType] ne "EXCLUSIVE"} continue
-    foreach box [$region getBoundaries] {
-        set x_min [expr {[$box xMin] - $clearance}]
-        set y_min [expr {[$box yMin] - $clearance}]
-        set x_max [expr {[$box xMax] + $clearance}]
-        set y_max [expr {[$box yMax] + $clearance}]
-        if {$root_x <= $x_min || $root_x >= $x_max || $root_y <= $y_min || $root_y >= $y_max} continue
-        set moves [list [list [expr {$root_x - $x_min}] $x_min $root_y] [list [expr {$x_max - $root_x}] $x_max $root_y] \
-            [list [expr {$root_y - $y_min}] $root_x $y_min] [list [expr {$y_max - $root_y}] $root_x $y_max]]
-        lassign [lindex [lsort -integer -index 0 $moves] 0] shift root_x root_y
-        puts [format "cts: register chains moved %.1f um out of region %s" [ord::dbu_to_microns $shift] [$region getName]]
-    }
+lassign [clear_of_regions [list $root_x $root_y]] clear_x clear_y
+if {$clear_x != $root_x || $clear_y != $root_y} {
+    puts [format "cts: register chains moved %.1f um out of an exclusive region" \
+        [ord::dbu_to_microns [distance [list $root_x $root_y] [list $clear_x $clear_y]]]]
 }
+set root_x $clear_x
+set root_y $clear_y
 $register_root setLocation [expr {int($root_x)}] [expr {int($root_y)}]
 set register_delay_net [add_clock_buffer clk_core_register_delay sg13g2_dlygate4sd1_1 $root_x $root_y $core_net]
 set register_chain_net [add_clock_buffer clk_core_register_buffer sg13g2_buf_1 $root_x $root_y $register_delay_net]
 [lindex $register_roots 0] disconnect
 [lindex $register_roots 0] connect $register_chain_net
-set gate_delay_net [add_clock_buffer clk_core_gate_delay sg13g2_dlygate4sd1_1 $root_x $root_y $core_net]
+set gate_delay_net [add_clock_buffer clk_core_gate_delay sg13g2_dlygate4sd2_1 $root_x $root_y $core_net]
 set gate_buffer_net [add_clock_buffer clk_core_gate_buffer sg13g2_buf_1 $root_x $root_y $gate_delay_net]
 set gate_chain_net [add_clock_buffer clk_core_gate_driver sg13g2_buf_16 $root_x $root_y $gate_buffer_net]
 [$gate_root findITerm A] disconnect
@@ -501,6 +615,10 @@ if {![string match clknet_* [[$phy_mux_input getNet] getName]]} {
 set phy_mux_old_net [[$phy_mux_input getNet] getName]
 set phy_mux_net [add_clock_chain clk_core_phy_mux $root_point [pin_center $phy_mux_input] $sram_root_net]
 lassign [pin_center $phy_mux_input] phy_mux_x phy_mux_y
+# The mux stands just below the PHY crossing's fence, and a delay cell at its input pin reached into the fence,
+# so the legalizer moved it 367 um up past the fence in run 031 and the chain's end drove that wire; shift
+# mode then missed hold at slow by 0.603 ns before the ECO. The cell stands 10 um clear of the fence.
+lassign [clear_of_regions [list $phy_mux_x $phy_mux_y]] phy_mux_x phy_mux_y
 set phy_mux_net [add_clock_buffer clk_core_phy_mux_delay sg13g2_dlygate4sd1_1 $phy_mux_x $phy_mux_y $phy_mux_net]
 set phy_mux_delay [$block findInst clk_core_phy_mux_delay]
 [$phy_mux_delay findITerm VDD] connect [$block findNet VDD]

@@ -783,6 +783,93 @@ foreach net $trunk_nets {
     puts "cts: trunk net [$net getName] at double width and spacing"
 }
 
+# Balance the SRAM groups on global-route parasitics
+# The hub stands where both groups see the same wire, but equal wire is not equal delay: on run 031's
+# extracted layout the west SRAMs' clock pins came 0.08 to 0.18 ns after the north ones (spread 0.180 ns
+# against 0.15 ns), while this stage's placement estimate had put them within 0.061 ns. A global route of
+# the same tree stage read the west 0.08 to 0.11 ns after the north, as the extraction did for lines 1 to 3
+# (runs/033-tree-experiments.txt). So the tree is routed globally here, the hub moves along its route
+# toward the later group by half the difference of the two groups' mean arrivals, at the delay per um that
+# the later group's chain shows, and the chains' buffers are spread again over the new lengths. The
+# mean-arrival helpers of the sign-off command's SDC library measure the arrivals, as in the clock report.
+source /opt/signoff/sdc.tcl
+proc sram_group_arrivals {groups} {
+    set latencies [::clock_arrival::latencies {}]
+    set sums [dict create]
+    dict for {pin corners} [dict get $latencies clk_core] {
+        set name [get_full_name [$pin instance]]
+        foreach group [dict keys $groups] {
+            if {$name ni [dict get $groups $group]} continue
+            dict lappend sums $group [sta::time_sta_ui [lindex [dict values $corners] 0]]
+        }
+    }
+    set means [dict create]
+    foreach group [dict keys $groups] {
+        if {![dict exists $sums $group]} { error "cts: no clock arrival at the $group SRAMs" }
+        set values [dict get $sums $group]
+        dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+}
+proc pin_arrival {name} {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex rise]
+    if {[dict size $found] == 0} { error "cts: no clock arrival at $name" }
+    return [sta::time_sta_ui [lindex [dict values [lindex [dict values $found] 0]] 0]]
+}
+proc place_sram_chains {root_point hub west_top north_top group_count} {
+    set block [ord::get_db_block]
+    set hub_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clk_core_sram_hub_chain_*]]
+    set length [distance $root_point $hub]
+    for {set step 1} {$step <= $hub_buffers} {incr step} {
+        [$block findInst clk_core_sram_hub_chain_$step] setLocation \
+            {*}[lmap c [point_along $root_point $hub [expr {$length * $step / double($hub_buffers)}]] {expr {int($c)}}]
+    }
+    foreach group {west north} top [list $west_top $north_top] {
+        set length [distance $hub $top]
+        for {set step 1} {$step <= $group_count} {incr step} {
+            [$block findInst clk_core_sram_${group}_chain_$step] setLocation \
+                {*}[lmap c [point_along $hub $top [expr {$length * $step / double($group_count)}]] {expr {int($c)}}]
+        }
+    }
+}
+set ::clock_tree_built 1
+source flow/scenes.tcl
+source flow/layers.tcl
+set sram_groups [dict create west [dict keys $srams(west)] north [dict keys $srams(north)]]
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+set sram_means [sram_group_arrivals $sram_groups]
+set sram_offset [expr {[dict get $sram_means west] - [dict get $sram_means north]}]
+set late_group [expr {$sram_offset > 0 ? "west" : "north"}]
+set late_length [distance $hub [expr {$late_group eq "west" ? $west_top : $north_top}]]
+set chain_delay [expr {[pin_arrival clk_core_sram_${late_group}_chain_$group_chain_buffers/A] - \
+    [pin_arrival clk_core_sram_hub_chain_[chain_count [distance $root_point $hub]]/X]}]
+if {$late_length <= 0 || $chain_delay <= 0} { error "cts: no delay measured along the $late_group SRAM chain" }
+# The first move takes the chain's delay per um for both groups; each further move takes the change in the
+# offset that the last move gave, until the groups' means are within 0.02 ns or three moves are made.
+set ns_per_dbu [expr {2.0 * $chain_delay / $late_length}]
+for {set move 1} {$move <= 3 && abs($sram_offset) > 0.02} {incr move} {
+    set hub_shift [expr {$sram_offset / $ns_per_dbu}]
+    set old_chain $west_chain
+    set west_chain [expr {int(min(max($west_chain - $hub_shift, 0), $span))}]
+    if {$west_chain == $old_chain} break
+    set hub [point_along $west_top $north_top $west_chain]
+    place_sram_chains $root_point $hub $west_top $north_top $group_chain_buffers
+    detailed_placement
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+    set sram_means [sram_group_arrivals $sram_groups]
+    set new_offset [expr {[dict get $sram_means west] - [dict get $sram_means north]}]
+    puts [format "cts: SRAM hub move %d: %.0f um along the route from the west top, groups west %.3f ns, north %.3f ns" \
+        $move [ord::dbu_to_microns $west_chain] [dict get $sram_means west] [dict get $sram_means north]]
+    if {abs($new_offset - $sram_offset) > 0.001} {
+        set ns_per_dbu [expr {($sram_offset - $new_offset) / double($old_chain - $west_chain)}]
+    }
+    set sram_offset $new_offset
+}
+step_done "SRAM groups balanced on global route"
+
 write_db $build_dir/cts/tree.odb
 
 # Time with the built trees

@@ -370,13 +370,13 @@ puts "cts: $rehomed_buffers tree buffers moved to a nearer driver of their level
 # ahead of each register tree sets the SRAM lead (1.0 to 1.5 ns on the mean), while clk_core's latest
 # register must stay within 3.5 ns at its late, derated arrival. Both chains stand at the first root's place:
 # - the ungated registers' tree (clkbuf_regs_0_clk_core): sg13g2_dlygate4sd1_1 and sg13g2_buf_1;
-# - the clock gates' tree (clkbuf_0_core_clk_core): sg13g2_dlygate4sd2_1, sg13g2_buf_1 and a sg13g2_buf_16
-#   for the wire to the tree's root.
-# With the trees' buffers hung on the nearest driver of their level, the ungated tree ends last on
-# global-route parasitics of run 031's placement (3.250 ns against the gated tree's 3.134 ns on the mean),
-# so the gates' chain takes the larger delay cell: the lead rises from 0.923 to 0.958 ns there and the
-# latest register stays. The larger cell in both chains as well raised the latest register to 3.365 ns
-# for a lead of 1.009 ns (runs/033-tree-experiments.txt).
+# - the clock gates' tree (clkbuf_0_core_clk_core): sg13g2_dlygate4sd1_1 and a sg13g2_buf_16 for the wire
+#   to the tree's root.
+# On run 033's extracted layout, with the gates' chain as sg13g2_dlygate4sd2_1, sg13g2_buf_1 and
+# sg13g2_buf_16, the gated registers ended last, at 3.459 ns on the mean (3.659 ns late), and the ungated
+# tree at 3.280 ns, with a lead of 1.129 ns (runs/033-release.rst). On this stage's estimate of run 031's
+# placement the chain above, 0.23 ns faster for the gated registers, brings them to the ungated tree's end
+# for about 0.09 ns of lead (runs/035-tree-experiments.txt).
 set register_roots {}
 foreach iterm [$core_net getITerms] {
     set inst [$iterm getInst]
@@ -410,20 +410,19 @@ set register_delay_net [add_clock_buffer clk_core_register_delay sg13g2_dlygate4
 set register_chain_net [add_clock_buffer clk_core_register_buffer sg13g2_buf_1 $root_x $root_y $register_delay_net]
 [lindex $register_roots 0] disconnect
 [lindex $register_roots 0] connect $register_chain_net
-set gate_delay_net [add_clock_buffer clk_core_gate_delay sg13g2_dlygate4sd2_1 $root_x $root_y $core_net]
-set gate_buffer_net [add_clock_buffer clk_core_gate_buffer sg13g2_buf_1 $root_x $root_y $gate_delay_net]
-set gate_chain_net [add_clock_buffer clk_core_gate_driver sg13g2_buf_16 $root_x $root_y $gate_buffer_net]
+set gate_delay_net [add_clock_buffer clk_core_gate_delay sg13g2_dlygate4sd1_1 $root_x $root_y $core_net]
+set gate_chain_net [add_clock_buffer clk_core_gate_driver sg13g2_buf_16 $root_x $root_y $gate_delay_net]
 [$gate_root findITerm A] disconnect
 [$gate_root findITerm A] connect $gate_chain_net
 # Tie the supplies here, since global_connect passes over dont-touch instances
-foreach name {clk_core_register_delay clk_core_register_buffer clk_core_gate_delay clk_core_gate_buffer clk_core_gate_driver} {
+foreach name {clk_core_register_delay clk_core_register_buffer clk_core_gate_delay clk_core_gate_driver} {
     set inst [$block findInst $name]
     [$inst findITerm VDD] connect [$block findNet VDD]
     [$inst findITerm VSS] connect [$block findNet VSS]
     set_dont_touch [get_cells $name]
 }
 puts "cts: [$register_root getName] behind clk_core_register_delay and clk_core_register_buffer,\
-    clkbuf_0_core_clk_core behind clk_core_gate_delay, clk_core_gate_buffer and clk_core_gate_driver"
+    clkbuf_0_core_clk_core behind clk_core_gate_delay and clk_core_gate_driver"
 
 # Build the SRAM branch
 # The tree builder cannot be run a second time in one session (CTS-0065), so the branch is built here as a
@@ -765,9 +764,9 @@ puts "cts: [llength $divider_loads] divider loads behind divider_load_buffer"
 # divider to the out_clk pad. The SRAM branch's chains and middle buffers and the divider chain get
 # the same rule, which halves their wire resistance.
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
-set trunk_nets [list $core_net $out_clk_net $register_delay_net $gate_delay_net $gate_buffer_net]
+set trunk_nets [list $core_net $out_clk_net $register_delay_net $gate_delay_net]
 foreach iterm [concat [$core_net getITerms] [$register_delay_net getITerms] [$register_chain_net getITerms] \
-        [$gate_buffer_net getITerms]] {
+        [$gate_delay_net getITerms]] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         lappend trunk_nets [[$inst findITerm X] getNet]

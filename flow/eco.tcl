@@ -229,7 +229,14 @@ if {$flow_corner eq "slow"} {
             puts "eco: [$net getName] has no free point between its driver and loads, buffered at the driver"
             set spot [list [lindex $from 0] [lindex $from 1] 0.0]
         }
-        set name eco_split_[incr buffered]
+        # A later session (the shift mode's, on the slow session's database) finds the earlier splits' names
+        # taken: in run 033 it stopped on the first split (ODB-0440), so each name takes the next free number.
+        incr buffered
+        set split_index $buffered
+        while {[$block findInst eco_split_$split_index] ne "NULL" || [$block findNet eco_split_${split_index}_out] ne "NULL"} {
+            incr split_index
+        }
+        set name eco_split_$split_index
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
         set split_net [odb::dbNet_create $block ${name}_out]
         foreach iterm $loads {

@@ -1,0 +1,65 @@
+Run 032: release 1.0's repairs on the 3,192 um die, from an empty build folder
+=============================================================================
+
+What ran
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at commit d1d2d1f, the first run with the
+floorplan's fixed 3,192 um die (commit 0061d9e). The tree stage is run 031's (commit 0e0f599). Stage times
+(s): synthesis 313, placement 274, tree 54, routing 1,418, ECO fast 24 + 330, ECO slow 350 + 703, ECO shift
+490 + 359, final 65, GDS 281. Tree-stage experiments and runs 033 and 034 ran beside it.
+
+Sign-off
+--------
+
+The sign-off run printed **SIGNOFF FAIL**, with 28 checks passed and ``goals`` failed on one item:
+
+::
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail pending/die_area_um2: nothing fails under the pending row windflower:goals:die_area_um2: remove the row
+   SIGNOFF FAIL windflower (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The die area goal itself was met: 10,188,864 um2 (3,192 um square) against at most 10,190,000 um2. The
+failed item is the pending row that listed run 031's miss, which sign-off requires to be removed once nothing
+fails under it. Commit 63cbb00 removes it. Every other check passed:
+
+- slack 57 of 57: setup +0.061 ns (``u_spi.reg_addr[5]`` to ``u_regs.reg_rdata[11]`` at slow), hold +0.038 ns
+  (clk_core at fast);
+- clocks 27 of 27, electrical 28 of 28, antenna, routing, macros, grid;
+- DRC on the main rules and LVS 25 of 25;
+- bench 17 of 17, gatesim 24 of 24, coverage, mutants, equiv, crossings;
+- power 129.33 mW over the peak window (92.304 to 122.304 us) and ir.
+
+Global route at the routing stage's input: no overflow (Metal2 38.4%, Metal3 31.9% of the capacity).
+
+Own checks
+----------
+
+- Floorplan check: passed (53.1% at the floorplan, die 3,192.00 um).
+- ``make clock-check``: **failed** on two targets:
+
+  ::
+
+     clk_core   slow        register   11280    2.450    2.966    3.357    0.907
+     clk_core   slow        sram          16    1.797    1.866    2.021    0.224
+     clk_core   slow        late insertion 3.552 ns
+     clk_core   slow        SRAM lead 1.100 ns
+     clk_core   slow        SRAM spread 0.224 ns
+
+  The same tree stage gave 3.867 ns late on run 031's placement (3,194 um die): the latest register moves by
+  0.3 ns with the placement alone.
+- ``make em-check``: passed, VDD Metal1 at 84.9% of the check's limit, IR drop 8.12 mV (0.68%) on VDD and
+  5.86 mV (0.49%) on VSS at the peak.
+- ``make bist-power``: 96.41 mW against the workload's 137.17 mW in the same window, passed;
+  ``make bist-power-bad`` failed as it must (164.20 mW).
+- Scan shift of the final netlist: 1,867 bits over 8 chains, passed. Four-state reset: passed.
+- ``make gds-repro``: the GDS streamed again to the same SHA-256,
+  792a55db479c59104e58c8f02b2f7a77fd014c0bdc8abcb79c27406f679196c2. ``make gds-records-bad`` passed.
+
+``make signoff`` exited with status 2, naming the sign-off run and the clock check.
+
+Not run
+-------
+
+``make drc-extra``, ``signoff run --release`` and the map overlay check.

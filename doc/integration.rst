@@ -74,14 +74,15 @@ Clocks
 duty cycle. In test mode ``phy_clk`` and ``spi_sclk`` are not used, because every flop runs on ``clk_core``.
 
 The FIFO entries of the PHY crossing ``u_phy_cdc`` are placed in a fence of about 359 um square east of the
-reorder column, between the first two line channels. In run 031 ``clk_phy`` reaches its latest register
-3.300 ns after the pad at slow at its late, derated arrival (3.117 ns on the mean), within the target of 3.5 ns.
-Sign-off's clock check holds its port registers to their budget in every mode and corner.
+reorder column, between the first two line channels. In run 032 ``clk_phy`` reaches its latest register
+3.090 ns after the pad at slow at its late, derated arrival, within the target of 3.5 ns. Sign-off's clock
+check holds its port registers to their budget in every mode and corner.
 
-In run 031 ``clk_core``'s latest register is clocked 3.867 ns after the pad at slow at its late arrival (3.657 ns
-on the mean), which misses the target of 3.5 ns. The SRAM clock pins lead the registers' mean by 1.045 ns and
-spread over 0.180 ns, which misses the bound of 0.15 ns (``make clock-check``). Every SRAM input meets hold at
-every corner in run 031's sign-off.
+In run 032, the signed-off layout of release 1.0's repairs, ``clk_core``'s latest register is clocked 3.552 ns
+after the pad at slow at its late arrival (3.357 ns on the mean), which misses the target of 3.5 ns. The SRAM
+clock pins lead the registers' mean by 1.100 ns and spread over 0.224 ns, which misses the bound of 0.15 ns
+(``make clock-check``). Every SRAM input meets hold at every corner in run 032's sign-off. The tree stage of
+run 035, which is not signed off, reads 3.550 ns late with a lead of 1.002 ns and a spread of 0.125 ns.
 
 Board loads and timing at the pins
 ----------------------------------
@@ -170,18 +171,18 @@ Power
      - figure
      - from
    * - workload (all four lines at full rate and retransmitting, output saturated), typical corner
-     - 129.00 mW, of which 38.10 mW in the pad cells
-     - sign-off power check, run 031
+     - 129.33 mW, of which 38.11 mW in the pad cells
+     - sign-off power check, run 032
    * - memory BIST against the workload, final netlist, typical corner
-     - 96.01 mW against 136.83 mW (ratio 0.702)
-     - ``make bist-power``, run 031
+     - 96.41 mW against 137.17 mW (ratio 0.703)
+     - ``make bist-power``, run 032
    * - static IR drop at the workload's power
-     - 0.65% on VDD, 0.48% on VSS (7.76 mV and 5.81 mV)
-     - sign-off IR check, run 031
+     - 0.68% on VDD, 0.49% on VSS (8.12 mV and 5.86 mV)
+     - sign-off IR check, run 032
    * - supply current density at 1.25 times the workload's current
-     - 0.498 mA/um on a VDD Metal1 rail, 83.0% of the check's limit (60% of the LEF's), and every wire and
+     - 0.510 mA/um on a VDD Metal1 rail, 84.9% of the check's limit (60% of the LEF's), and every wire and
        via within it
-     - ``make em-check``, run 031
+     - ``make em-check``, run 032
 
 The workload figures are averaged over the bench's power window, 30 us in which every line is locked and
 retransmitting, the PHY delivers a word on every ``phy_clk`` edge and the output takes a word on every

@@ -1,5 +1,5 @@
-Run 032: release 1.0's repairs on the 3,192 um die, from an empty build folder
-=============================================================================
+Run 032: release 1.0's repairs on the 3,192 um die, signed off
+==============================================================
 
 What ran
 --------
@@ -12,7 +12,8 @@ floorplan's fixed 3,192 um die (commit 0061d9e). The tree stage is run 031's (co
 Sign-off
 --------
 
-The sign-off run printed **SIGNOFF FAIL**, with 28 checks passed and ``goals`` failed on one item:
+The first sign-off run, inside ``make signoff``, printed **SIGNOFF FAIL**, with 28 checks passed and ``goals``
+failed on one item:
 
 ::
 
@@ -22,16 +23,26 @@ The sign-off run printed **SIGNOFF FAIL**, with 28 checks passed and ``goals`` f
 
 The die area goal itself was met: 10,188,864 um2 (3,192 um square) against at most 10,190,000 um2. The
 failed item is the pending row that listed run 031's miss, which sign-off requires to be removed once nothing
-fails under it. Commit 63cbb00 removes it. Every other check passed:
+fails under it.
+
+Commit 2d61d45 (on commit d1d2d1f) removes that row and changes nothing else. ``make signoff-run
+SIGNOFF_FLAGS=--record`` at that commit, on the same build (no flow stage reran, by the content stamps),
+printed **SIGNOFF PASS** (``runs/032-signoff-full.txt``):
+
+::
+
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS windflower: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 - slack 57 of 57: setup +0.061 ns (``u_spi.reg_addr[5]`` to ``u_regs.reg_rdata[11]`` at slow), hold +0.038 ns
-  (clk_core at fast);
+  (clk_core at fast) (``runs/032-worst-paths.txt``);
 - clocks 27 of 27, electrical 28 of 28, antenna, routing, macros, grid;
 - DRC on the main rules and LVS 25 of 25;
-- bench 17 of 17, gatesim 24 of 24, coverage, mutants, equiv, crossings;
-- power 129.33 mW over the peak window (92.304 to 122.304 us) and ir.
+- bench 17 of 17, gatesim 24 of 24, coverage, mutants (96.7% of all, 95% of control), equiv, crossings, rtl;
+- power 129.33 mW over the peak window (92.304 to 122.304 us), of which 38.11 mW in the 92 pad cells, and ir.
 
-Global route at the routing stage's input: no overflow (Metal2 38.4%, Metal3 31.9% of the capacity).
+``runs/signoff.csv`` holds the figures that this run recorded. Global route at the routing stage's input had
+no overflow (Metal2 38.4%, Metal3 31.9% of the capacity, ``runs/032-congestion.txt``).
 
 Own checks
 ----------
@@ -47,10 +58,12 @@ Own checks
      clk_core   slow        SRAM lead 1.100 ns
      clk_core   slow        SRAM spread 0.224 ns
 
-  The same tree stage gave 3.867 ns late on run 031's placement (3,194 um die): the latest register moves by
-  0.3 ns with the placement alone.
+  (``runs/032-clock-tree.txt``). The same tree stage gave 3.867 ns late on run 031's placement (3,194 um
+  die): the latest register moves by 0.3 ns with the placement alone.
 - ``make em-check``: passed, VDD Metal1 at 84.9% of the check's limit, IR drop 8.12 mV (0.68%) on VDD and
-  5.86 mV (0.49%) on VSS at the peak.
+  5.86 mV (0.49%) on VSS at the peak, on both sign-off runs' grid solutions (``runs/032-em.txt`` and the maps
+  ``runs/032-{vdd,vss}-{ir,em}.png`` from the second). ``make em-overlay`` passed on those maps
+  (``runs/032-map-overlay.txt``).
 - ``make bist-power``: 96.41 mW against the workload's 137.17 mW in the same window, passed;
   ``make bist-power-bad`` failed as it must (164.20 mW).
 - Scan shift of the final netlist: 1,867 bits over 8 chains, passed. Four-state reset: passed.
@@ -62,4 +75,4 @@ Own checks
 Not run
 -------
 
-``make drc-extra``, ``signoff run --release`` and the map overlay check.
+``signoff run --release``. @@DRCEXTRA_REC@@

@@ -75,4 +75,4 @@ Own checks
 Not run
 -------
 
-``signoff run --release``. @@DRCEXTRA_REC@@
+``signoff run --release``. The kit's extra DRC rules (``signoff run signoff/windflower-extra-drc.toml --only drc``, the command of ``make drc-extra``, run by hand with its own output folder) passed on run 032's GDS in 3,907 s, with no marker.

@@ -1,5 +1,5 @@
 Run 035: third attempt at clk_core's late insertion, setup missed by 0.004 ns
-============================================================================
+=============================================================================
 
 What ran
 --------

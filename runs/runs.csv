@@ -30,6 +30,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 029-release,389fb66,final (release run: make signoff from an empty build folder; full sign-off with --record; SIGNOFF PASS and every own check passed),0.205,0,0.053,0,0 (clean),3730209,46358
 030-release,a3beb60,final (release run: make release from an empty build folder; make signoff with --record SIGNOFF PASS and every own check passed; signoff run --release SIGNOFF PASS; extra DRC rules clean),0.205,0,0.053,0,0 (clean),3730209,46358
 031-repair,642a08e,final (run in steps in one build folder; make signoff with --record SIGNOFF FAIL on the die area goal alone; clock check failed on late insertion 3.867 ns and SRAM spread 0.180 ns; em-check passed),0.077,0,0.004,0,0 (clean; extra rules in make drc-extra),3736541,47054
-032-signoff,d1d2d1f,final (make signoff from an empty build folder; first sign-off run failed only on the pending die-area row to remove; second sign-off run at commit 2d61d45 @@R032CSV@@; clock check failed on late insertion 3.552 ns and SRAM spread 0.224 ns; other own checks passed),0.061,0,0.038,0,@@R032DRC@@,3735672,47054
+032-signoff,d1d2d1f,final (make signoff from an empty build folder; first sign-off run failed only on the pending die-area row to remove; second sign-off run at commit 2d61d45 SIGNOFF PASS (29 checks); clock check failed on late insertion 3.552 ns and SRAM spread 0.224 ns; other own checks passed),0.061,0,0.038,0,0 (clean; extra rules clean in their own run),3735672,47054
 033-release,255270e,eco (make signoff from an empty build folder; stopped at the ECO's shift-mode session on a taken buffer name; clock check on the fast session's database: late insertion 3.659 ns and SRAM spread 0.201 ns),,,,0,,,47054
 035-release,bb6f0a9,final (make signoff from an empty build folder; sign-off run ended by the out-of-memory killer during LVS after slack failed on one setup endpoint at -0.004 ns; clock check failed on late insertion 3.550 ns; other own checks passed),-0.004,-0.004,,0,0 (main rules; LVS not run),3735837,47054

@@ -421,7 +421,8 @@ Line n (0 to 3) has its registers at base 0x10 x (n + 1).
    * - 0xB
      - ``SID_SKIPPED``
      - RO
-     - missing SIDs skipped
+     - missing SIDs skipped. One skip can pass a run of missing SIDs, whose count is added one per cycle
+       (specification, section Gap skip)
      - 0
    * - 0xC
      - ``DTU_DISCARDED``

@@ -155,10 +155,15 @@ Release
    word. Release order is therefore SID order.
 
 Gap skip
-   While ``next_sid`` is neither held nor being received nor requested in the current cycle, it is skipped
-   (``next_sid`` advances by one and ``SID_SKIPPED`` counts one) in every cycle in which some held DTU has
-   waited more than the line's ``MAX_DELAY`` ticks, every slot is occupied, or a DTU is held and at most R
-   slots are free. R, the number of spare slots, depends on the payload length P of the line's DTUs:
+   While ``next_sid`` is neither held nor being received nor requested in the current cycle, it is skipped in
+   any cycle in which some held DTU has waited more than the line's ``MAX_DELAY`` ticks, every slot is
+   occupied, or a DTU is held and at most R slots are free. A skip passes the whole run of missing SIDs at
+   once: ``next_sid`` advances to the nearest SID ahead of it that is held, being received or requested in the
+   same cycle (by one if there is none), and ``SID_SKIPPED`` counts every SID passed. The count is made one
+   SID per cycle, so ``SID_SKIPPED`` may trail a skip by up to 2 x A cycles, where A is the smallest power of
+   two not below the window of 2 x ``NSLOTS`` SIDs (32 at 16 slots). A skip waits while A or more skipped
+   SIDs are still to be counted, which only a sender whose SIDs jump far ahead again and again can cause.
+   R, the number of spare slots, depends on the payload length P of the line's DTUs:
 
    .. list-table::
       :header-rows: 1
@@ -181,7 +186,9 @@ Gap skip
    against a deadline stored per slot at completion (completion tick plus ``MAX_DELAY``), so a change of
    ``MAX_DELAY`` leaves held DTUs as they were.
 
-   The spare slots let a line at full rate keep every DTU that follows a skip. The slot of the first DTU
+   The spare slots let a line at full rate keep every DTU that follows a run of up to ``NSLOTS`` missing
+   SIDs. A run that long still leaves every DTU behind it inside the window, and because one skip passes the
+   whole run, the time to the first free slot does not depend on the run's length. The slot of the first DTU
    released after the skip can be allocated again L = 8 + ceil(P / 8) cycles after the accept that
    filled the table to its skip level (9 cycles for P = 0). That time covers the skip, the registered
    release offer, the extractor's read of the slot and the free when the last word returns. After that,

@@ -51,7 +51,16 @@ if {$flow_corner eq "slow"} {
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "eco: $electrical slew and capacitance misses"
 }
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && !$split_ties && $antenna_nets == 0 && $electrical == 0} {
+# The antenna session after this one routes the clock trunks again from scratch, which moves clock arrivals by
+# a few picoseconds: in run 035 this session found setup met at slow and repaired nothing, and after the
+# antenna session one endpoint missed setup by 0.004 ns. The slow session therefore repairs setup whenever the
+# worst setup slack lies below a guard of 0.03 ns, to a margin of 0.05 ns.
+set setup_guard 0.03
+set setup_wns [worst_slack -max]
+set setup_short [expr {$flow_corner eq "slow" && $setup_wns < $setup_guard}]
+puts [format "eco: worst setup slack %.3f ns, guard %.3f ns at slow" $setup_wns $setup_guard]
+if {!$setup_short && $setup_slack >= 0.0 && $hold_slack >= 0.0 && !$split_ties && $antenna_nets == 0
+        && $electrical == 0} {
     puts "eco: nothing to repair"
     write_db $build_dir/$::env(ECO_OUTPUT)
     exit
@@ -255,8 +264,8 @@ if {$flow_corner eq "slow"} {
     puts "eco: $buffered nets buffered halfway"
 }
 
-if {$flow_corner eq "slow" && $setup_slack < 0.0} {
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
+if {$setup_short} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 }
 if {$hold_slack < 0.0} {
     repair_timing -hold -hold_margin 0.03

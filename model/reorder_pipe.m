@@ -20,6 +20,7 @@ const
   READERS: 2;
   DONE_DEPTH: 2;
   DISCARD_MAX: 7;
+  SKIP_MAX: 2 * LOW_SIDS - 1;
 
 type
   Slot: 0..NSLOTS-1;
@@ -71,6 +72,7 @@ var
   held_count: Count;
   other_count: Count;
   discard_pending: 0..DISCARD_MAX;
+  skip_pending: 0..SKIP_MAX;
   spare: 0..1;
 
   -- sender and wf_delin
@@ -137,6 +139,7 @@ end;
 function quiet(): boolean;
 begin
   return delin = IDLE & done_count = 0 & reading = 0 & !rsp_valid & !rel_valid & discard_pending = 0
+    & skip_pending = 0
     & (forall i: Slot do slots[i].state = FREE end);
 end;
 
@@ -170,6 +173,10 @@ var next_busy: boolean;
 var any_expired: boolean;
 var full: boolean;
 var skip: boolean;
+var nearest: 0..LOW_SIDS;
+var ahead: LowSid;
+var jump: 1..LOW_SIDS-1;
+var skip_count: boolean;
 var hit_any: boolean;
 var hit_slot: Slot;
 var to_held: boolean;
@@ -241,7 +248,33 @@ begin
   if held_count > 0 & held_count + other_count + spare >= NSLOTS then
     full := true;
   end;
-  skip := started & !lock & !next_busy & (any_expired | full);
+  skip := started & !lock & !next_busy & skip_pending < LOW_SIDS & (any_expired | full);
+
+  -- a skip passes the whole run of missing SIDs: next_sid moves to the nearest SID ahead, in the low bits,
+  -- that is held, being received or requested in this cycle, or by one if there is none
+  nearest := LOW_SIDS;
+  if started then
+    for i: Slot do
+      if live(i) then
+        ahead := (slots[i].sid_low + LOW_SIDS - next_sid % LOW_SIDS) % LOW_SIDS;
+        if ahead != 0 & ahead < nearest then
+          nearest := ahead;
+        end;
+      end;
+    end;
+    if req_valid & n_valid & in_window then
+      ahead := (req.sid + SIDS - next_sid) % SIDS % LOW_SIDS;
+      if ahead != 0 & ahead < nearest then
+        nearest := ahead;
+      end;
+    end;
+  end;
+  if nearest = LOW_SIDS then
+    jump := 1;
+  else
+    jump := nearest;
+  end;
+  skip_count := skip | skip_pending != 0;
 
   -- look up the slot of next_sid
   hit_any := false;
@@ -266,7 +299,10 @@ begin
   end;
   if skip then
     for i: Slot do
-      assert !(live(i) & slots[i].sid = next_sid) "a held or receiving SID was skipped";
+      assert !(live(i) & (slots[i].sid + SIDS - next_sid) % SIDS < jump) "a held or receiving SID was skipped";
+    end;
+    if req_valid & accept & !first then
+      assert (req.sid + SIDS - next_sid) % SIDS >= jump "a skip passed the SID requested in its cycle";
     end;
   end;
 
@@ -277,6 +313,9 @@ begin
   cover "a request for next_sid while a skip is due" req_valid & n_valid & req.sid = next_sid
     & !lock & (any_expired | full);
   cover "a skip forced by a full table" skip & full & !any_expired;
+  cover "a skip passes two SIDs" skip & jump = 2;
+  cover "a skip stops at the SID requested in its cycle" skip & req_valid & n_valid & in_window
+    & (req.sid + SIDS - next_sid) % SIDS = jump;
   cover "a full table held off by a DTU being received" started & !lock & full & next_busy & !hit_any;
   cover "a stale slot completes good" done_valid & done_good & slots[done_slot].stale;
   cover "a request matches a releasing SID in its low bits only" req_valid & (exists i: Slot do
@@ -297,6 +336,8 @@ begin
   end;
   assert discard_pending - (discard_pending != 0 ? 1 : 0) + discard_add <= DISCARD_MAX "discard count overflow";
   discard_pending := discard_pending - (discard_pending != 0 ? 1 : 0) + discard_add;
+  assert skip_pending + (skip ? jump : 0) - (skip_count ? 1 : 0) <= SKIP_MAX "skip count overflow";
+  skip_pending := skip_pending + (skip ? jump : 0) - (skip_count ? 1 : 0);
   if lock then
     held_count := 0;
   else
@@ -338,8 +379,10 @@ begin
   -- advance next_sid
   if accept & first then
     next_sid := req.sid;
-  elsif rel_take | skip then
+  elsif rel_take then
     next_sid := (next_sid + 1) % SIDS;
+  elsif skip then
+    next_sid := (next_sid + jump) % SIDS;
   end;
   started := accept | started & !lock;
   if !started then
@@ -398,6 +441,7 @@ begin
   held_count := 0;
   other_count := 0;
   discard_pending := 0;
+  skip_pending := 0;
   epoch := 0;
   sent := 0;
   sends := SENDS;

@@ -139,15 +139,44 @@ module wf_reorder
     end
   end
 
-  // skip next_sid while it is missing and a held DTU has expired or the table is full
-  logic next_busy;
-  logic any_expired;
-  logic skip;
+  // Skip next_sid while it is missing and a held DTU has expired or the table is full. A skip passes the
+  // whole run of missing SIDs in one cycle: next_sid moves to the nearest SID ahead that is held, being
+  // received or requested in this cycle, so the first release after a run of any length comes as early as
+  // after a single missing SID. The skipped SIDs are counted out one per cycle. A skip waits while
+  // 2^LOW_BITS or more of them are still to be counted, which keeps the count exact.
+  localparam int AHEAD = 2 ** LOW_BITS;
+
+  logic                next_busy;
+  logic                any_expired;
+  logic                skip;
+  logic [AHEAD-1:0]    ahead;
+  logic [LOW_BITS-1:0] jump;
+  logic [LOW_BITS:0]   skip_pending;
+  logic                skip_count;
+
+  always_comb begin
+    ahead = '0;
+    for (int i = 0; i < NSLOTS; i++) begin
+      if (live[i]) begin
+        ahead[LOW_BITS'(slot_sid[i] - next_sid[LOW_BITS-1:0])] = 1'b1;
+      end
+    end
+    if (req_valid && in_window) begin
+      ahead[distance[LOW_BITS-1:0]] = 1'b1;
+    end
+    jump = LOW_BITS'(1);
+    for (int k = AHEAD - 1; k >= 1; k--) begin
+      if (ahead[k]) begin
+        jump = LOW_BITS'(k);
+      end
+    end
+  end
 
   assign next_busy = |(live & next_match) || (req_valid && req_sid == next_sid);
   assign any_expired = |(held & expired);
-  assign skip = started && !lock && !next_busy
+  assign skip = started && !lock && !next_busy && !skip_pending[LOW_BITS]
               && (any_expired || &occupied || (held_count != 7'd0 && slots_used >= full_level));
+  assign skip_count = skip || skip_pending != '0;
 
   // complete a DTU
   logic done_stale;
@@ -276,8 +305,10 @@ module wf_reorder
       if (first_accept) begin
         next_sid <= req_sid;
         rel_len <= req_len;
-      end else if (rel_take || skip) begin
+      end else if (rel_take) begin
         next_sid <= next_sid + 1'b1;
+      end else if (skip) begin
+        next_sid <= next_sid + 16'(jump);
       end
       started <= first_accept || (started && !lock);
       rel_disc <= skip || lock || (rel_disc && !rel_take);
@@ -350,11 +381,13 @@ module wf_reorder
       held_count <= '0;
       slots_used <= '0;
       discard_pending <= '0;
+      skip_pending <= '0;
     end else begin
       held_count <= lock ? 7'd0 : held_count + 7'(to_held) - 7'(rel_take);
       slots_used <= slots_used + 7'(accept) - 7'(done_valid && !to_held) - 7'(free_valid)
                   - (lock ? held_count - 7'(rel_take) : 7'd0);
       discard_pending <= discard_pending - 7'(|discard_pending) + discard_add;
+      skip_pending <= skip_pending + (skip ? (LOW_BITS + 1)'(jump) : '0) - (LOW_BITS + 1)'(skip_count);
     end
   end
 
@@ -370,7 +403,7 @@ module wf_reorder
       ev_dtu_good <= done_valid && done_good;
       ev_dtu_duplicate <= req_valid && duplicate;
       ev_dtu_rejected <= req_valid && (outside || (!duplicate && !found));
-      ev_sid_skipped <= skip;
+      ev_sid_skipped <= skip_count;
       ev_dtu_discarded <= |discard_pending;
     end
   end
@@ -381,6 +414,22 @@ module wf_reorder
   assert property (@(posedge clk) disable iff (!rst_n) !(free_valid && !(|(free_hit & releasing))));
   assert property (@(posedge clk) disable iff (!rst_n) !(rel_take && !rel_valid));
   assert property (@(posedge clk) disable iff (!rst_n) !(8'(discard_pending) + 8'(discard_add) > 8'd127));
+
+  // check that a skip passes no held or receiving SID, and that the skip count cannot wrap
+  logic passed_live;
+
+  always_comb begin
+    passed_live = 1'b0;
+    for (int i = 0; i < NSLOTS; i++) begin
+      if (live[i] && LOW_BITS'(slot_sid[i] - next_sid[LOW_BITS-1:0]) < jump) begin
+        passed_live = 1'b1;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(skip && passed_live));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(32'(skip_pending) + 32'(skip ? jump : '0) - 32'(skip_count) >= 32'(2 * AHEAD)));
 
   // check that the DTU length stays the same within a lock
   assert property (@(posedge clk) disable iff (!rst_n) !(accept && !first && |(held | receiving) && req_len != rel_len));

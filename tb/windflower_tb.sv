@@ -873,6 +873,86 @@ module windflower_tb;
       fail($sformatf("line %0d K %0d, Q %0d: SID_SKIPPED grew by %0d after one lost SID", l, k, q, skipped));
   endtask
 
+  // Make a line's sender leave out a run of consecutive SIDs for good and then send the next DTUs back to back.
+  // The table fills behind the run to its skip level, the run is skipped, and every DTU after it must still find
+  // a slot: DTU_REJECTED must not grow, SID_SKIPPED must grow by the run's length, and the scoreboard checks every
+  // frame carried by the DTUs after it.
+  task automatic skip_run(input int l, input int missing, input int follow);
+    logic [31:0] rejected;
+    logic [31:0] skipped;
+    logic [31:0] value;
+    spi_read(line_reg(l, 9), rejected);
+    spi_read(line_reg(l, 11), skipped);
+    $display("%0.1f ns: line %0d never sends SIDs 0x%04x to 0x%04x and sends the next %0d DTUs back to back",
+             $realtime, l, senders[l].next_sid, 16'(senders[l].next_sid + 16'(missing - 1)), follow);
+    senders[l].restart_at = int'(senders[l].next_sid);
+    senders[l].restart_to = int'(senders[l].next_sid + 16'(missing));
+    wait_line_dtus(l, follow);
+    spi_read(line_reg(l, 9), value);
+    rejected = value - rejected;
+    spi_read(line_reg(l, 11), value);
+    skipped = value - skipped;
+    $display("%0.1f ns: line %0d, %0d SIDs missing: DTU_REJECTED grew by %0d, SID_SKIPPED by %0d", $realtime, l,
+             missing, rejected, skipped);
+    if (rejected != 0)
+      fail($sformatf("line %0d K %0d, Q %0d: DTU_REJECTED grew by %0d after %0d missing SIDs", l,
+                     senders[l].cw_bytes, senders[l].cw_per_dtu, rejected, missing));
+    if (skipped != 32'(missing))
+      fail($sformatf("line %0d K %0d, Q %0d: SID_SKIPPED grew by %0d after %0d missing SIDs", l,
+                     senders[l].cw_bytes, senders[l].cw_per_dtu, skipped, missing));
+  endtask
+
+  // Stop a line's sender at a DTU boundary and wait until its table is empty. A resize relocks the line, which
+  // discards held DTUs, and after a long skip the extractor can still have a full table of them to read.
+  task automatic drain_table(input int l);
+    logic [31:0] value;
+    senders[l].stop_at_dtu = 1;
+    while (!senders[l].paused || senders[l].words.size() > 0)
+      #100;
+    value = 32'hFFFF_FFFF;
+    for (int attempt = 0; attempt < 100 && value[14:8] != 7'd0; attempt++)
+      spi_read(line_reg(l, STATUS), value);
+    if (value[14:8] != 7'd0)
+      fail($sformatf("line %0d STATUS 0x%08x: the table did not drain after the sender stopped", l, value));
+  endtask
+
+  // Runs of 2 to NSLOTS missing SIDs on one line at full rate, at DTU sizes on both sides of every spare-slot
+  // step (payload 0 to 96 bytes, Q 1 to 4). Each size takes three runs: one of NSLOTS SIDs and two whose lengths
+  // step through 2 to NSLOTS - 1, so that the sizes together cover every length at 16 slots. The first size is
+  // the one of a known failure: K 12, Q 1, 78 DTUs to lock and release, 8 SIDs missing and 200 DTUs after.
+  task automatic run_skip_runs(input int l);
+    int sizes[17][2] = '{'{4, 1}, '{5, 1}, '{6, 1}, '{8, 1}, '{9, 1}, '{10, 1}, '{5, 2}, '{4, 3}, '{22, 1},
+                         '{23, 1}, '{6, 4}, '{28, 1}, '{44, 1}, '{13, 4}, '{52, 1}, '{25, 4}, '{100, 1}};
+    int step;
+    int payload;
+    bit active[4];
+    $display("%0.1f ns: line %0d alone at full rate loses runs of SIDs", $realtime, l);
+    for (int other = 0; other < 4; other++) begin
+      active[other] = line_active[other];
+      if (other != l)
+        line_active[other] = 0;
+    end
+    resize_line(l, 12, 1);
+    wait_line_dtus(l, 78);
+    skip_run(l, 8, 200);
+    step = 0;
+    foreach (sizes[j]) begin
+      payload = sizes[j][0] * sizes[j][1] - 4;
+      if (payload <= 8 * slot_words) begin
+        drain_table(l);
+        resize_line(l, sizes[j][0], sizes[j][1]);
+        wait_line_dtus(l, 20);
+        skip_run(l, nslots, nslots + 24);
+        for (int c = 0; c < 2; c++) begin
+          skip_run(l, 2 + step % (nslots - 2), nslots + 24);
+          step += nslots > 16 ? 7 : 1;
+        end
+      end
+    end
+    for (int other = 0; other < 4; other++)
+      line_active[other] = active[other];
+  endtask
+
   // Wait until a line has no retransmission pending
   task automatic quiet_line(input int l);
     while (senders[l].retransmissions.size() > 0)
@@ -2215,6 +2295,7 @@ module windflower_tb;
     refill_after_skip(1, 14, 1);
     refill_after_skip(1, 22, 1);
     refill_after_skip(1, 24, 1);
+    run_skip_runs(1);
     drain_lines(1);
     wait_delivered(100_000.0);
     check_line(1);
@@ -2273,6 +2354,7 @@ module windflower_tb;
     case (test_name)
       "workload": watchdog_ns = 600_000.0;
       "bist": watchdog_ns = 1_500_000.0;
+      "slots": watchdog_ns = 6_000_000.0;
       default: watchdog_ns = 2_000_000.0;
     endcase
     case (test_name)

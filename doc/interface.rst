@@ -421,8 +421,8 @@ Line n (0 to 3) has its registers at base 0x10 x (n + 1).
    * - 0xB
      - ``SID_SKIPPED``
      - RO
-     - missing SIDs skipped. One skip can pass a run of missing SIDs, whose count is added one per cycle
-       (specification, section Gap skip)
+     - missing SIDs skipped. One skip passes a whole run of missing SIDs and adds its length (specification,
+       section Gap skip)
      - 0
    * - 0xC
      - ``DTU_DISCARDED``
@@ -460,8 +460,9 @@ Requests that meet
      - outcome
    * - a counter increments in the cycle in which SPI reads it
      - the read returns the value before the increment; the increment is kept
-   * - two events of one counter in one cycle (``SID_SKIPPED`` and the others count at most one per cycle)
-     - cannot happen; every counter counts at most one event per ``clk_core`` cycle
+   * - two events of one counter in one cycle
+     - cannot happen; every counter counts at most one event per ``clk_core`` cycle. ``SID_SKIPPED`` counts one
+       skip per cycle at most, which adds the number of SIDs that it passed
    * - a write to ``CONFIG`` while a DTU of that line is being received
      - the DTU is dropped, and the new setting applies from the next codeword start. The one DTU that ends about
        the time of the write may be counted in either ``DTU_GOOD`` or ``DTU_HUNT``

@@ -159,11 +159,10 @@ Gap skip
    any cycle in which some held DTU has waited more than the line's ``MAX_DELAY`` ticks, every slot is
    occupied, or a DTU is held and at most R slots are free. A skip passes the whole run of missing SIDs at
    once: ``next_sid`` advances to the nearest SID ahead of it that is held, being received or requested in the
-   same cycle (by one if there is none), and ``SID_SKIPPED`` counts every SID passed. The count is made one
-   SID per cycle, so ``SID_SKIPPED`` may trail a skip by up to 2 x A cycles, where A is the smallest power of
-   two not below the window of 2 x ``NSLOTS`` SIDs (32 at 16 slots). A skip waits while A or more skipped
-   SIDs are still to be counted, which only a sender whose SIDs jump far ahead again and again can cause.
-   R, the number of spare slots, depends on the payload length P of the line's DTUs:
+   same cycle (by one if there is none), and ``SID_SKIPPED`` adds the number of SIDs passed. A request whose
+   SID lies outside the window ends the skip early, at the SID ahead whose low ceil(log2(2 x ``NSLOTS``)) bits
+   equal the request's, and the skip goes on in the next cycle. R, the number of spare slots, depends on the
+   payload length P of the line's DTUs:
 
    .. list-table::
       :header-rows: 1

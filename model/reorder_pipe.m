@@ -20,7 +20,6 @@ const
   READERS: 2;
   DONE_DEPTH: 2;
   DISCARD_MAX: 7;
-  SKIP_MAX: 2 * LOW_SIDS - 1;
 
 type
   Slot: 0..NSLOTS-1;
@@ -72,7 +71,7 @@ var
   held_count: Count;
   other_count: Count;
   discard_pending: 0..DISCARD_MAX;
-  skip_pending: 0..SKIP_MAX;
+  in_use: array [LowSid] of boolean;
   spare: 0..1;
 
   -- sender and wf_delin
@@ -139,7 +138,6 @@ end;
 function quiet(): boolean;
 begin
   return delin = IDLE & done_count = 0 & reading = 0 & !rsp_valid & !rel_valid & discard_pending = 0
-    & skip_pending = 0
     & (forall i: Slot do slots[i].state = FREE end);
 end;
 
@@ -176,7 +174,8 @@ var skip: boolean;
 var nearest: 0..LOW_SIDS;
 var ahead: LowSid;
 var jump: 1..LOW_SIDS-1;
-var skip_count: boolean;
+var stop: boolean;
+var marked: boolean;
 var hit_any: boolean;
 var hit_slot: Slot;
 var to_held: boolean;
@@ -204,11 +203,7 @@ begin
       in_window := true;
       recent := false;
     end;
-    for i: Slot do
-      if live(i) & slots[i].sid_low = req.sid % LOW_SIDS then
-        match := true;
-      end;
-    end;
+    match := in_use[req.sid % LOW_SIDS];
     duplicate := !first & (match & in_window | recent);
     outside := !first & !in_window & !recent;
     accept := !duplicate & !outside & found;
@@ -248,24 +243,33 @@ begin
   if held_count > 0 & held_count + other_count + spare >= NSLOTS then
     full := true;
   end;
-  skip := started & !lock & !next_busy & skip_pending < LOW_SIDS & (any_expired | full);
+  skip := started & !lock & !next_busy & (any_expired | full);
 
-  -- a skip passes the whole run of missing SIDs: next_sid moves to the nearest SID ahead, in the low bits,
-  -- that is held, being received or requested in this cycle, or by one if there is none
-  nearest := LOW_SIDS;
-  if started then
+  -- the marks in use are those of the held and receiving slots
+  for j: LowSid do
+    marked := false;
     for i: Slot do
-      if live(i) then
-        ahead := (slots[i].sid_low + LOW_SIDS - next_sid % LOW_SIDS) % LOW_SIDS;
-        if ahead != 0 & ahead < nearest then
-          nearest := ahead;
-        end;
+      if live(i) & slots[i].sid_low = j then
+        marked := true;
       end;
     end;
-    if req_valid & n_valid & in_window then
-      ahead := (req.sid + SIDS - next_sid) % SIDS % LOW_SIDS;
-      if ahead != 0 & ahead < nearest then
-        nearest := ahead;
+    assert in_use[j] = marked "the marks in use differ from the held and receiving slots";
+  end;
+
+  -- a skip passes the whole run of missing SIDs: next_sid moves to the first position after its own, in
+  -- the low bits, that is marked in use or requested in this cycle (in the window or not), or by one
+  -- if there is none
+  nearest := LOW_SIDS;
+  if started then
+    for a: 1..LOW_SIDS-1 do
+      stop := in_use[(next_sid + a) % LOW_SIDS];
+      if req_valid then
+        if req.sid % LOW_SIDS = (next_sid + a) % LOW_SIDS then
+          stop := true;
+        end;
+      end;
+      if stop & nearest = LOW_SIDS then
+        nearest := a;
       end;
     end;
   end;
@@ -274,7 +278,6 @@ begin
   else
     jump := nearest;
   end;
-  skip_count := skip | skip_pending != 0;
 
   -- look up the slot of next_sid
   hit_any := false;
@@ -336,8 +339,21 @@ begin
   end;
   assert discard_pending - (discard_pending != 0 ? 1 : 0) + discard_add <= DISCARD_MAX "discard count overflow";
   discard_pending := discard_pending - (discard_pending != 0 ? 1 : 0) + discard_add;
-  assert skip_pending + (skip ? jump : 0) - (skip_count ? 1 : 0) <= SKIP_MAX "skip count overflow";
-  skip_pending := skip_pending + (skip ? jump : 0) - (skip_count ? 1 : 0);
+  -- update the marks in use
+  if lock then
+    for j: LowSid do
+      in_use[j] := false;
+    end;
+  end;
+  if rel_take then
+    in_use[next_sid % LOW_SIDS] := false;
+  end;
+  if done_valid & !to_held & !slots[done_slot].stale then
+    in_use[slots[done_slot].sid_low] := false;
+  end;
+  if accept then
+    in_use[req.sid % LOW_SIDS] := true;
+  end;
   if lock then
     held_count := 0;
   else
@@ -441,7 +457,9 @@ begin
   held_count := 0;
   other_count := 0;
   discard_pending := 0;
-  skip_pending := 0;
+  for j: LowSid do
+    in_use[j] := false;
+  end;
   epoch := 0;
   sent := 0;
   sends := SENDS;

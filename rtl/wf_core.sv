@@ -76,6 +76,12 @@ module wf_core
   logic [15:0]      next_sid [LINES];
   logic [15:0]      last_ts [LINES];
   logic [9:0]       line_events [LINES];
+  logic [SID_LOW_BITS-1:0] line_skipped [LINES];
+
+  // SID_SKIPPED adds the number of SIDs that a skip passes (line_skipped), so event 5 is unused
+  for (genvar n = 0; n < LINES; n++) begin : g_skip_event
+    assign line_events[n][5] = 1'b0;
+  end
 
   // scheduler side of the lines
   logic [LINES-1:0] frame_avail;
@@ -224,7 +230,7 @@ module wf_core
     .ev_dtu_duplicate  (line_events[0][2]),
     .ev_dtu_rejected   (line_events[0][3]),
     .ev_dtu_hunt       (line_events[0][4]),
-    .ev_sid_skipped    (line_events[0][5]),
+    .ev_sid_skipped    (line_skipped[0]),
     .ev_dtu_discarded  (line_events[0][6]),
     .ev_frame_good     (line_events[0][7]),
     .ev_frame_crc_error(line_events[0][8]),
@@ -269,7 +275,7 @@ module wf_core
     .ev_dtu_duplicate  (line_events[1][2]),
     .ev_dtu_rejected   (line_events[1][3]),
     .ev_dtu_hunt       (line_events[1][4]),
-    .ev_sid_skipped    (line_events[1][5]),
+    .ev_sid_skipped    (line_skipped[1]),
     .ev_dtu_discarded  (line_events[1][6]),
     .ev_frame_good     (line_events[1][7]),
     .ev_frame_crc_error(line_events[1][8]),
@@ -314,7 +320,7 @@ module wf_core
     .ev_dtu_duplicate  (line_events[2][2]),
     .ev_dtu_rejected   (line_events[2][3]),
     .ev_dtu_hunt       (line_events[2][4]),
-    .ev_sid_skipped    (line_events[2][5]),
+    .ev_sid_skipped    (line_skipped[2]),
     .ev_dtu_discarded  (line_events[2][6]),
     .ev_frame_good     (line_events[2][7]),
     .ev_frame_crc_error(line_events[2][8]),
@@ -359,7 +365,7 @@ module wf_core
     .ev_dtu_duplicate  (line_events[3][2]),
     .ev_dtu_rejected   (line_events[3][3]),
     .ev_dtu_hunt       (line_events[3][4]),
-    .ev_sid_skipped    (line_events[3][5]),
+    .ev_sid_skipped    (line_skipped[3]),
     .ev_dtu_discarded  (line_events[3][6]),
     .ev_frame_good     (line_events[3][7]),
     .ev_frame_crc_error(line_events[3][8]),
@@ -466,6 +472,7 @@ module wf_core
     .cfg_max_frame  (cfg_max_frame),
     .cfg_write      (cfg_write),
     .line_events    (line_events),
+    .line_skipped   (line_skipped),
     .locked         (locked),
     .ptm_sync       (ptm_sync),
     .frame_avail    (frame_avail),

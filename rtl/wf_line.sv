@@ -39,7 +39,7 @@ module wf_line
   output logic        ev_dtu_duplicate,
   output logic        ev_dtu_rejected,
   output logic        ev_dtu_hunt,
-  output logic        ev_sid_skipped,
+  output logic [SID_LOW_BITS-1:0] ev_sid_skipped,
   output logic        ev_dtu_discarded,
   output logic        ev_frame_good,
   output logic        ev_frame_crc_error,

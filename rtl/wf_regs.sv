@@ -31,6 +31,7 @@ module wf_regs
   output logic [11:0]      cfg_max_frame [LINES],
   output logic [LINES-1:0] cfg_write,
   input  logic [9:0]       line_events [LINES],
+  input  logic [SID_LOW_BITS-1:0] line_skipped [LINES],
   input  logic [LINES-1:0] locked,
   input  logic [LINES-1:0] ptm_sync,
   input  logic [LINES-1:0] frame_avail,
@@ -41,6 +42,8 @@ module wf_regs
 
   localparam logic [31:0] CHIP_ID = 32'h5746_4454;
   localparam int COUNTERS = 10;
+  // SID_SKIPPED adds the number of SIDs that one skip passes
+  localparam int SKIPPED_COUNTER = 5;
 
   // chip register addresses
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -164,7 +167,9 @@ module wf_regs
         end
       end else begin
         for (int k = 0; k < COUNTERS; k++) begin
-          if (line_events[n][k]) begin
+          if (k == SKIPPED_COUNTER) begin
+            value[k] <= value[k] + 32'(line_skipped[n]);
+          end else if (line_events[n][k]) begin
             value[k] <= value[k] + 32'd1;
           end
         end

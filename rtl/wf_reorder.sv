@@ -38,14 +38,14 @@ module wf_reorder
   output logic        ev_dtu_good,
   output logic        ev_dtu_duplicate,
   output logic        ev_dtu_rejected,
-  output logic        ev_sid_skipped,
+  output logic [SID_LOW_BITS-1:0] ev_sid_skipped,
   output logic        ev_dtu_discarded,
   output logic [6:0]  slots_used,
   output logic [15:0] next_sid
 );
 
   localparam int WINDOW = 2 * NSLOTS;
-  localparam int LOW_BITS = $clog2(WINDOW);
+  localparam int LOW_BITS = SID_LOW_BITS;
 
   // slot table
   logic [NSLOTS-1:0]   receiving;
@@ -79,16 +79,18 @@ module wf_reorder
   // Held and receiving SIDs always lie in next_sid to next_sid + WINDOW - 1, so their low LOW_BITS
   // bits identify them. Releasing slots are left out of the match, because a copy of a DTU that
   // was released recently is answered by the distance rule instead.
+  localparam int AHEAD = 2 ** LOW_BITS;
+
   logic [NSLOTS-1:0] live;
   logic [NSLOTS-1:0] occupied;
-  logic [NSLOTS-1:0] req_match;
   logic [NSLOTS-1:0] next_match;
+  logic [AHEAD-1:0]  in_use;
+  logic [AHEAD-1:0]  req_bit;
 
   always_comb begin
     for (int i = 0; i < NSLOTS; i++) begin
       live[i] = held[i] || (receiving[i] && !stale[i]);
       occupied[i] = receiving[i] || held[i] || releasing[i];
-      req_match[i] = slot_sid[i] == req_sid[LOW_BITS-1:0];
       next_match[i] = slot_sid[i] == next_sid[LOW_BITS-1:0];
     end
   end
@@ -113,7 +115,8 @@ module wf_reorder
   assign first = !started || lock;
   assign in_window = distance < 16'(WINDOW);
   assign recent = distance >= 16'(65536 - WINDOW);
-  assign duplicate = !first && ((|(live & req_match) && in_window) || recent);
+  assign req_bit = AHEAD'(1) << req_sid[LOW_BITS-1:0];
+  assign duplicate = !first && ((|(in_use & req_bit) && in_window) || recent);
   assign outside = !first && !in_window && !recent;
   assign accept = req_valid && !duplicate && !outside && found;
 
@@ -140,43 +143,86 @@ module wf_reorder
   end
 
   // Skip next_sid while it is missing and a held DTU has expired or the table is full. A skip passes the
-  // whole run of missing SIDs in one cycle: next_sid moves to the nearest SID ahead that is held, being
-  // received or requested in this cycle, so the first release after a run of any length comes as early as
-  // after a single missing SID. The skipped SIDs are counted out one per cycle. A skip waits while
-  // 2^LOW_BITS or more of them are still to be counted, which keeps the count exact.
-  localparam int AHEAD = 2 ** LOW_BITS;
+  // whole run of missing SIDs in one cycle, so the first release after a run of any length comes as early as
+  // after a single missing SID: next_sid moves to the first position after its own that is marked in use or
+  // requested in this cycle, by one if there is none. ev_sid_skipped gives the number of SIDs skipped.
+  //
+  // in_use marks the SIDs of held and receiving slots by their low LOW_BITS bits, which identify them because
+  // they lie in the window ahead of next_sid. A mark is set when its DTU is accepted and cleared when next_sid
+  // leaves it by a release, when the DTU completes bad, and at a lock. The duplicate answer reads it too.
 
   logic                next_busy;
   logic                any_expired;
   logic                skip;
-  logic [AHEAD-1:0]    ahead;
+  logic [AHEAD-1:0]    next_bit;
+  logic [LOW_BITS-1:0] done_sid;
+  logic [AHEAD-1:0]    done_bit;
+  logic [AHEAD-1:0]    after;
+  logic [AHEAD-1:0]    behind;
+  logic [AHEAD-1:0]    stops;
+  logic [AHEAD-1:0]    stops_after;
+  logic [AHEAD-1:0]    stops_before;
+  logic [LOW_BITS:0]   target;
+  logic                stop_found;
+  logic [15:0]         skip_sid;
   logic [LOW_BITS-1:0] jump;
-  logic [LOW_BITS:0]   skip_pending;
-  logic                skip_count;
 
   always_comb begin
-    ahead = '0;
+    done_sid = '0;
     for (int i = 0; i < NSLOTS; i++) begin
-      if (live[i]) begin
-        ahead[LOW_BITS'(slot_sid[i] - next_sid[LOW_BITS-1:0])] = 1'b1;
-      end
-    end
-    if (req_valid && in_window) begin
-      ahead[distance[LOW_BITS-1:0]] = 1'b1;
-    end
-    jump = LOW_BITS'(1);
-    for (int k = AHEAD - 1; k >= 1; k--) begin
-      if (ahead[k]) begin
-        jump = LOW_BITS'(k);
-      end
+      done_sid |= done_hit[i] ? slot_sid[i] : '0;
     end
   end
 
-  assign next_busy = |(live & next_match) || (req_valid && req_sid == next_sid);
+  assign done_bit = AHEAD'(1) << done_sid;
+  assign next_bit = AHEAD'(1) << next_sid[LOW_BITS-1:0];
+  always_comb begin
+    for (int j = 0; j < AHEAD; j++) begin
+      after[j] = LOW_BITS'(j) > next_sid[LOW_BITS-1:0];
+      behind[j] = LOW_BITS'(j) < next_sid[LOW_BITS-1:0];
+    end
+  end
+  // A request stops a skip at its SID whether or not it lies in the window, which keeps the window compare off
+  // the search: one outside the window only ends the skip early.
+  assign stops = in_use | (req_valid ? req_bit : '0);
+  assign stops_after = stops & after;
+  assign stops_before = stops & behind;
+
+  localparam int LEVELS = LOW_BITS + 1;
+  logic             tree_found [LEVELS+1][2*AHEAD];
+  logic [LOW_BITS:0] tree_index [LEVELS+1][2*AHEAD];
+  always_comb begin
+    for (int k = 0; k < 2 * AHEAD; k++) begin
+      tree_found[0][k] = k < AHEAD ? stops_after[k % AHEAD] : stops_before[k % AHEAD];
+      tree_index[0][k] = '0;
+    end
+    for (int l = 1; l <= LEVELS; l++) begin
+      for (int n = 0; n < 2 * AHEAD; n++) begin
+        tree_found[l][n] = 1'b0;
+        tree_index[l][n] = '0;
+      end
+      for (int n = 0; n < AHEAD; n++) begin
+        tree_found[l][n] = tree_found[l-1][2*n] || tree_found[l-1][2*n+1];
+        tree_index[l][n] = tree_found[l-1][2*n] ? tree_index[l-1][2*n]
+                                                 : tree_index[l-1][2*n+1] | (LOW_BITS + 1)'(1 << (l - 1));
+      end
+    end
+    stop_found = tree_found[LEVELS][0];
+    target = tree_index[LEVELS][0];
+    if (!stop_found) begin
+      skip_sid = next_sid + 1'b1;
+    end else if (!target[LOW_BITS]) begin
+      skip_sid = {next_sid[15:LOW_BITS], target[LOW_BITS-1:0]};
+    end else begin
+      skip_sid = {next_sid[15:LOW_BITS] + 1'b1, target[LOW_BITS-1:0]};
+    end
+    jump = skip_sid[LOW_BITS-1:0] - next_sid[LOW_BITS-1:0];
+  end
+
+  assign next_busy = |(in_use & next_bit) || (req_valid && req_sid == next_sid);
   assign any_expired = |(held & expired);
-  assign skip = started && !lock && !next_busy && !skip_pending[LOW_BITS]
+  assign skip = started && !lock && !next_busy
               && (any_expired || &occupied || (held_count != 7'd0 && slots_used >= full_level));
-  assign skip_count = skip || skip_pending != '0;
 
   // complete a DTU
   logic done_stale;
@@ -308,7 +354,7 @@ module wf_reorder
       end else if (rel_take) begin
         next_sid <= next_sid + 1'b1;
       end else if (skip) begin
-        next_sid <= next_sid + 16'(jump);
+        next_sid <= skip_sid;
       end
       started <= first_accept || (started && !lock);
       rel_disc <= skip || lock || (rel_disc && !rel_take);
@@ -381,15 +427,32 @@ module wf_reorder
       held_count <= '0;
       slots_used <= '0;
       discard_pending <= '0;
-      skip_pending <= '0;
+      in_use <= '0;
     end else begin
       held_count <= lock ? 7'd0 : held_count + 7'(to_held) - 7'(rel_take);
       slots_used <= slots_used + 7'(accept) - 7'(done_valid && !to_held) - 7'(free_valid)
                   - (lock ? held_count - 7'(rel_take) : 7'd0);
       discard_pending <= discard_pending - 7'(|discard_pending) + discard_add;
-      skip_pending <= skip_pending + (skip ? (LOW_BITS + 1)'(jump) : '0) - (LOW_BITS + 1)'(skip_count);
+      in_use <= ((lock ? '0 : in_use) & ~(rel_take ? next_bit : '0)
+                 & ~((done_valid && !to_held && !done_stale) ? done_bit : '0)) | (accept ? req_bit : '0);
     end
   end
+
+  // The number of SIDs that a skip passed, from next_sid before and after it, in the cycle after the skip
+  logic                skip_last;
+  logic [LOW_BITS-1:0] skip_from;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_last <= 1'b0;
+      skip_from <= '0;
+    end else begin
+      skip_last <= skip;
+      skip_from <= next_sid[LOW_BITS-1:0];
+    end
+  end
+
+  assign ev_sid_skipped = skip_last ? next_sid[LOW_BITS-1:0] - skip_from : '0;
 
   // register the events
   always_ff @(posedge clk or negedge rst_n) begin
@@ -397,13 +460,11 @@ module wf_reorder
       ev_dtu_good <= 1'b0;
       ev_dtu_duplicate <= 1'b0;
       ev_dtu_rejected <= 1'b0;
-      ev_sid_skipped <= 1'b0;
       ev_dtu_discarded <= 1'b0;
     end else begin
       ev_dtu_good <= done_valid && done_good;
       ev_dtu_duplicate <= req_valid && duplicate;
       ev_dtu_rejected <= req_valid && (outside || (!duplicate && !found));
-      ev_sid_skipped <= skip_count;
       ev_dtu_discarded <= |discard_pending;
     end
   end
@@ -415,21 +476,27 @@ module wf_reorder
   assert property (@(posedge clk) disable iff (!rst_n) !(rel_take && !rel_valid));
   assert property (@(posedge clk) disable iff (!rst_n) !(8'(discard_pending) + 8'(discard_add) > 8'd127));
 
-  // check that a skip passes no held or receiving SID, and that the skip count cannot wrap
-  logic passed_live;
+  // check that the SIDs marked in use are those of the held and receiving slots, and that a skip passes none
+  // of them
+  logic             passed_live;
+  logic [AHEAD-1:0] live_bits;
 
   always_comb begin
     passed_live = 1'b0;
+    live_bits = '0;
     for (int i = 0; i < NSLOTS; i++) begin
       if (live[i] && LOW_BITS'(slot_sid[i] - next_sid[LOW_BITS-1:0]) < jump) begin
         passed_live = 1'b1;
+      end
+      if (live[i]) begin
+        live_bits[slot_sid[i]] = 1'b1;
       end
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(skip && passed_live));
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(32'(skip_pending) + 32'(skip ? jump : '0) - 32'(skip_count) >= 32'(2 * AHEAD)));
+  assert property (@(posedge clk) disable iff (!rst_n) in_use == live_bits);
+  assert property (@(posedge clk) disable iff (!rst_n) !(skip && jump == '0));
 
   // check that the DTU length stays the same within a lock
   assert property (@(posedge clk) disable iff (!rst_n) !(accept && !first && |(held | receiving) && req_len != rel_len));

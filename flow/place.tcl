@@ -115,7 +115,11 @@ puts [format "place: %d PHY crossing entry cells (%.0f um2 with padding) fenced 
 # Global placement
 # Placement is not timing-driven: its virtual rebuffering stopped OpenROAD on an OpenSTA assertion in
 # RequiredCmp::requiredsSave on this design, and repair after placement closes the same paths.
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# Placement is routability-driven. With the reorder's SID marks (commit 4f58f44) the placement without it
+# needed all 50 of the congestion estimate's extra iterations (run 035's needed 7), and the tree stage's
+# global route ended on GRT-0116 with 40 gcells over capacity after 100 iterations. Routability-driven
+# placement of the same netlist needed 7 (6,417,079 um of global route, place WNS -0.042 ns).
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -routability_driven
 step_done "global placement"
 
 # Split the tie cells

@@ -1,5 +1,11 @@
-Run 030: release 1.0, signed off with the release bars
-======================================================
+Run 030: release 1.0, SIGNOFF PASS with the release bars
+========================================================
+
+Status: **not signed off** by the rule that the project now applies. Every check below passed when it ran,
+but ``make clock-check`` judged insertion then on each register's mean arrival (3.461 ns against 3.5 ns).
+The check now judges the late, derated arrival at slow, and that figure was not measured on this layout;
+run 032's layout, which has release 1.0's repairs and a later tree stage, reads 3.552 ns late against
+3.357 ns on the mean. Release 1.0 is therefore not signed off while the late insertion misses.
 
 What ran
 --------

@@ -1,5 +1,10 @@
-Run 032: release 1.0's repairs on the 3,192 um die, signed off
-==============================================================
+Run 032: release 1.0's repairs on the 3,192 um die, SIGNOFF PASS with the clock check failing
+==============================================================================================
+
+Status: **not signed off**. Sign-off printed SIGNOFF PASS (below), but ``make clock-check``, one of the
+project's own checks that the requirements count in a sign-off, failed on this layout: ``clk_core``'s latest
+register at 3.552 ns at its late, derated arrival against 3.5 ns, and the SRAM spread at 0.224 ns against
+0.15 ns (``runs/032-clock-tree.txt``).
 
 What ran
 --------

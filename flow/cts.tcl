@@ -758,6 +758,24 @@ unset_dont_touch [get_nets [$out_clk_net getName]]
 insert_buffer -buffer_cell sg13g2_buf_4 -net [$out_clk_net getName] -load_pins $divider_loads \
     -buffer_name divider_load_buffer -net_name divider_loads
 puts "cts: [llength $divider_loads] divider loads behind divider_load_buffer"
+# insert_buffer puts the buffer at its loads' centroid, and no placement step follows before the global route.
+# One load is a scan flop far to the south-west, and in run 036 the centroid fell on line 1's frame FIFO
+# SRAM: the buffer stood at (1802, 2342) um inside the macro, the forwarded clock and the buffer's output
+# reached it only through gcells without capacity, and the global route below ended with 40 gcells over
+# capacity, all on those two nets (GRT-0116). The buffer goes beside the divider flop instead, where the
+# trunk ends, and is legalized there.
+set divider_flop ""
+foreach iterm [$out_clk_net getITerms] {
+    if {[$iterm isOutputSignal]} { set divider_flop [$iterm getInst] }
+}
+if {$divider_flop eq ""} { error "cts: no driver on [$out_clk_net getName]" }
+foreach inst [$block getInsts] {
+    if {![string match divider_load_buffer* [$inst getName]]} continue
+    $inst setLocation [[$divider_flop getBBox] xMin] [[$divider_flop getBBox] yMin]
+    $inst setPlacementStatus PLACED
+    puts [format "cts: %s placed beside %s" [$inst getName] [$divider_flop getName]]
+}
+detailed_placement
 
 # Route the trunks at double width and spacing
 # The trunk runs from the clk_core pad to the first level of the tree, and the forwarded clock from the

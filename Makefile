@@ -222,6 +222,33 @@ $(BUILD)/eco/shift.odb: $(BUILD)/eco/shift_inputs.sha
 	FLOW_MODE=shift FLOW_CORNER=slow ECO_INPUT=eco/shift_slow_routed.odb ECO_OUTPUT=eco/shift.odb \
 		$(call TIME,eco_antenna_shift) $(OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $(BUILD)/logs/eco_antenna_shift.log
 
+# Setup at slow once more, after the antenna sessions (flow/eco_setup.tcl)
+# The slow session repairs setup on its own extraction, and its reroute and the antenna sessions after it
+# route nets again: in run 037, u_line1.u_ffifo.fifo_full missed setup by 0.196 ns after them, behind a weak
+# gate that drove 262 um of wire to its one repeater. This session mends the stages over 1.0 ns of slew on
+# the paths below 0.03 ns of setup slack, then repairs antennas in a session of its own, as the other
+# sessions do; with nothing to mend it passes the database on unchanged. ECO_SETUP=0 leaves it out.
+ECO_SETUP ?= 1
+$(BUILD)/eco/setup_inputs.sha: FORCE $(BUILD)/eco/shift.odb flow/eco_setup.tcl flow/eco_route.tcl flow/eco_antenna.tcl \
+		flow/layers.tcl flow/extract.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
+		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
+	$(call stamp,$(ECO) $(ECO_SETUP))
+
+$(BUILD)/eco/setup.odb: $(BUILD)/eco/setup_inputs.sha
+	@mkdir -p $(BUILD)/eco $(BUILD)/reports $(BUILD)/logs
+	@if [ "$(ECO)" = 0 ] || [ "$(ECO_SETUP)" = 0 ]; then \
+		echo "eco: setup session left out"; cp $(BUILD)/eco/shift.odb $@; exit 0; \
+	fi; \
+	EXTRACT_INPUT=eco/shift.odb EXTRACT_OUTPUT=eco/in_setup \
+		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_setup.log && \
+	FLOW_MODE=func FLOW_CORNER=slow ECO_INPUT=eco/shift.odb ECO_SPEF=eco/in_setup ECO_OUTPUT=eco/setup_routed.odb \
+		$(call TIME,eco_setup) $(OPENROAD) flow/eco_setup.tcl 2>&1 | tee $(BUILD)/logs/eco_setup.log && \
+	if grep -q "^eco_setup: nothing to mend" $(BUILD)/logs/eco_setup.log; then \
+		cp $(BUILD)/eco/setup_routed.odb $@; exit 0; \
+	fi; \
+	FLOW_MODE=func FLOW_CORNER=slow ECO_INPUT=eco/setup_routed.odb ECO_OUTPUT=eco/setup.odb \
+		$(call TIME,eco_antenna_setup) $(OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $(BUILD)/logs/eco_antenna_setup.log
+
 # The ECO's last session: hold repair at fast once more, since each antenna session routes the clock trunks
 # again from scratch and so moves clock arrivals (run 022: the slow session's trunk route left hold at fast
 # 0.011 ns short), then the open-net check and repair passes of flow/eco_final.sh, which route again only the
@@ -231,7 +258,7 @@ $(BUILD)/eco/shift.odb: $(BUILD)/eco/shift_inputs.sha
 # stopped. flow/eco_finish.tcl now routes every trunk from scratch when any is open, as the antenna sessions
 # do, and has not yet run in that form.
 ECO_FINAL ?= 0
-$(BUILD)/eco/final_inputs.sha: FORCE $(BUILD)/eco/shift.odb flow/eco_final.sh flow/eco.tcl flow/eco_finish.tcl \
+$(BUILD)/eco/final_inputs.sha: FORCE $(BUILD)/eco/setup.odb flow/eco_final.sh flow/eco.tcl flow/eco_finish.tcl \
 		flow/eco_route.tcl scripts/spef_open_nets.py flow/layers.tcl flow/extract.tcl flow/spef.tcl flow/corner.tcl \
 		flow/scenes.tcl flow/timing_report.tcl flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp,$(ECO) $(ECO_FINAL))
@@ -239,7 +266,7 @@ $(BUILD)/eco/final_inputs.sha: FORCE $(BUILD)/eco/shift.odb flow/eco_final.sh fl
 $(BUILD)/eco/windflower.odb: $(BUILD)/eco/final_inputs.sha
 	@mkdir -p $(BUILD)/eco $(BUILD)/reports $(BUILD)/logs
 	@if [ "$(ECO)" = 0 ] || [ "$(ECO_FINAL)" = 0 ]; then \
-		echo "eco: last session left out"; cp $(BUILD)/eco/shift.odb $@; exit 0; \
+		echo "eco: last session left out"; cp $(BUILD)/eco/setup.odb $@; exit 0; \
 	fi; \
 	OPENROAD="$(OPENROAD)" PYTHON=$(PYTHON) flow/eco_final.sh $(BUILD) 2>&1 | tee $(BUILD)/logs/eco_final.log
 

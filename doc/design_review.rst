@@ -50,9 +50,9 @@ First review
      - high
      - ``wf_bist_seq`` tests one SRAM at a time.
      - ``bist`` and ``bist_stuck``; the BIST run's power on the final netlist against the workload's (``make
-       bist-power``): in run 032, 96.41 mW against 137.17 mW in the workload's peak window at the typical corner
-       (ratio 0.703). With every SRAM under test at once (``make bist-power-bad``) the same netlist draws
-       164.20 mW and the check fails, as it must
+       bist-power``): in run 037, 97.53 mW against 138.29 mW in the workload's peak window at the typical corner
+       (ratio 0.705). With every SRAM under test at once (``make bist-power-bad``) the same netlist draws
+       165.32 mW and the check fails, as it must
    * - R6
      - ``out_clk`` from a divider far from the output registers reaches its pin about 1 ns after the data.
      - high

@@ -33,4 +33,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 032-signoff,d1d2d1f,final (make signoff from an empty build folder; first sign-off run failed only on the pending die-area row to remove; second sign-off run at commit 2d61d45 SIGNOFF PASS (29 checks); clock check failed on late insertion 3.552 ns and SRAM spread 0.224 ns; other own checks passed),0.061,0,0.038,0,0 (clean; extra rules clean in their own run),3735672,47054
 033-release,255270e,eco (make signoff from an empty build folder; stopped at the ECO's shift-mode session on a taken buffer name; clock check on the fast session's database: late insertion 3.659 ns and SRAM spread 0.201 ns),,,,0,,,47054
 035-release,bb6f0a9,final (make signoff from an empty build folder; sign-off run ended by the out-of-memory killer during LVS after slack failed on one setup endpoint at -0.004 ns; clock check failed on late insertion 3.550 ns; other own checks passed),-0.004,-0.004,,0,0 (main rules; LVS not run),3735837,47054
-036-release,4f58f44,place (make signoff from an empty build folder; stopped in the tree stage, whose first global route ends with 40 gcells over capacity after 100 iterations; a first start at c18661a was stopped in placement at 54.1% floorplan utilization),-0.072,-0.595,,40 (tree-stage global route),,3441625,48865
+036-release,4f58f44,place (make signoff from an empty build folder; stopped in the tree stage; its first global route ends with 40 gcells over capacity after 100 iterations; a first start at c18661a was stopped in placement at 54.1% floorplan utilization),-0.072,-0.595,,40 (tree-stage global route),,3441625,48865
+037-release,12e5d17,final (make signoff from an empty build folder on the inputs of commit 596ba5e: SIGNOFF FAIL on slack alone at -0.196 ns; make signoff at commit 12e5d17 with the ECO setup session on a copy of that build folder: SIGNOFF PASS (29 checks); clock check failed on SRAM spread 0.178 ns with late insertion 3.335 ns and lead 1.015 ns met),0.018,0,0.047,0,0 (clean; extra rules not run),3764945,48834

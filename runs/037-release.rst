@@ -31,8 +31,8 @@ The first layout
 Placement read WNS -0.042 ns at slow before repair. The tree stage moved the SRAM hub twice along its route
 (281 um, then 124 um from the west top) until the west and north SRAM groups read 2.131 and 2.126 ns on
 placement parasitics; its own estimate gave late insertion 3.530 ns, lead 0.876 ns and spread 0.092 ns. The
-tree stage's global route ended without overflow (the divider load buffer stood beside the divider flop),
-and the global route at the routing stage's input had no overflow on any layer (``runs/037-congestion.txt``),
+tree stage placed ``divider_load_buffer9269`` beside the divider flop ``u_sched.out_clk_reg`` and its global
+route finished in 281 s of stage time, with no GRT-0116 error (its log prints no congestion report), and the global route at the routing stage's input had no overflow on any layer (``runs/037-congestion.txt``),
 with WNS -0.055 ns at one endpoint.
 
 Detailed routing left 0 antenna violations. On the routed layout's extraction setup at slow read -0.614 ns

@@ -403,9 +403,7 @@ back with a tool that uses it, and both ran in run 030. The LEF and Liberty in `
 Open items
 ----------
 
-The design is not signed off. ``make clock-check`` judges ``clk_core``'s insertion at each register's late,
-derated arrival at slow, and every layout judged so misses the target of 3.5 ns (best figure 3.550 ns, run
-035), so the check stays listed in ``signoff/pending`` as a miss with its cause. Sign-off printed SIGNOFF PASS
-on runs 030 and 032, whose clock checks are described in the README. The README gives the status of the
-latest layout, the open items and the items that stay weak although no check fails: the small clock
-margins, the capacitance margin of the ECO and the ``clk_phy`` entry trees outside the PHY fence.
+The design is not signed off: on the latest layout, run 037's, ``make clock-check`` fails on ``clk_core``'s
+SRAM clock spread, 0.178 ns at slow against the bound of 0.15 ns, and the check is listed in
+``signoff/pending`` as a miss. The README gives the cause, the other open items and the items that stay
+weak although no check fails: the small clock margins, the capacitance margin of the ECO and the ``clk_phy`` entry trees outside the PHY fence.

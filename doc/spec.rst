@@ -185,17 +185,29 @@ Gap skip
    against a deadline stored per slot at completion (completion tick plus ``MAX_DELAY``), so a change of
    ``MAX_DELAY`` leaves held DTUs as they were.
 
-   The spare slots let a line at full rate keep every DTU that follows a run of up to ``NSLOTS`` missing
-   SIDs. A run that long still leaves every DTU behind it inside the window, and because one skip passes the
+   When P is at least 1, the spare slots let a line at full rate keep every DTU that follows a run of up to
+   ``NSLOTS`` missing SIDs. A run that long still leaves every DTU behind it inside the window, and because one skip passes the
    whole run, the time to the first free slot does not depend on the run's length. The slot of the first DTU
    released after the skip can be allocated again L = 8 + ceil(P / 8) cycles after the accept that
    filled the table to its skip level (9 cycles for P = 0). That time covers the skip, the registered
-   release offer, the extractor's read of the slot and the free when the last word returns. After that,
-   slots are freed faster than a line can ask for them. A line at one word per ``phy_clk`` asks for a slot
-   every 0.5875 x (P + 4) cycles, because a PHY word carries 2 bytes and lasts 1.175 core cycles. R is the
-   smallest number for which (R + 1) x 0.5875 x (P + 4) >= L + 2, which leaves 2 cycles of margin for a
-   request that the CDC FIFO brings one cycle early. The pad byte of an odd K only lengthens the interval.
-   The spare slots shorten the reorder depth for small DTUs to ``NSLOTS`` - R.
+   release offer, the extractor's read of the slot and the free when the last word returns. A line at one
+   word per ``phy_clk`` asks for a slot every 0.5875 x (P + 4) cycles, because a PHY word carries 2 bytes
+   and lasts 1.175 core cycles. R is the smallest number for which (R + 1) x 0.5875 x (P + 4) >= L + 2,
+   which leaves 2 cycles of margin for a request that the CDC FIFO brings one cycle early. The pad byte of
+   an odd K only lengthens the interval. The spare slots shorten the reorder depth for small DTUs to
+   ``NSLOTS`` - R.
+
+   After the skip, ``wf_reorder`` releases a DTU that follows a present SID 2 cycles after the release
+   before it (take, ``next_sid`` advances, registered offer), and a DTU that follows a missing SID 3 cycles
+   after it (take, skip in the next cycle, offer). From P = 1 on, a DTU lasts at least three PHY words
+   (3.525 cycles), longer than either, so slots are freed faster than the line asks for them. At P = 0 a
+   DTU lasts two PHY words (2.35 cycles). Over a stretch of n DTUs of which m follow a missing SID, the
+   releases then take 2n + m cycles against 2.35n cycles of requests, so the held DTUs grow whenever m
+   exceeds 0.35n, more than about one DTU in three. Once that growth outruns the 4 spare slots, a request is
+   answered table full and the DTU is rejected, and later DTUs can be rejected as outside the window while
+   ``next_sid`` falls behind. Each rejected SID is then skipped in its turn. A DTU with P = 0 carries no
+   payload, so no frame data is lost: only ``DTU_REJECTED``, ``SID_SKIPPED`` and the time stamp in
+   ``STATUS`` differ.
 
 Discontinuity
    A skip or a relock marks a discontinuity. The mark travels with the next DTU released, and the extractor

@@ -249,6 +249,32 @@ $(BUILD)/eco/setup.odb: $(BUILD)/eco/setup_inputs.sha
 	FLOW_MODE=func FLOW_CORNER=slow ECO_INPUT=eco/setup_routed.odb ECO_OUTPUT=eco/setup.odb \
 		$(call TIME,eco_antenna_setup) $(OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $(BUILD)/logs/eco_antenna_setup.log
 
+# The SRAM clock branch's middle buffers back on their planned points (flow/eco_clock.tcl)
+# In run 037 the legalizer had moved clk_core_sram_west_mid_0 out of the PHY crossing's fence, 180 um from
+# its planned point, and make clock-check failed on the SRAM spread (0.178 ns against 0.15 ns). This session
+# puts each middle buffer that stands more than 20 um from its planned point back on it, in the fence's group
+# where the point lies in the fence, and routes the touched nets again; the antenna session after it routes
+# the clock trunks again, as after the other sessions. With nothing to move it passes the database on
+# unchanged. ECO_CLOCK=0 leaves it out.
+ECO_CLOCK ?= 1
+$(BUILD)/eco/clock_inputs.sha: FORCE $(BUILD)/eco/setup.odb flow/eco_clock.tcl flow/eco_route.tcl flow/eco_antenna.tcl \
+		flow/layers.tcl flow/spef.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl flow/settings.tcl \
+		flow/rc.tcl $(SDC_FILES)
+	$(call stamp,$(ECO) $(ECO_CLOCK))
+
+$(BUILD)/eco/clock.odb: $(BUILD)/eco/clock_inputs.sha
+	@mkdir -p $(BUILD)/eco $(BUILD)/reports $(BUILD)/logs
+	@if [ "$(ECO)" = 0 ] || [ "$(ECO_CLOCK)" = 0 ]; then \
+		echo "eco: clock session left out"; cp $(BUILD)/eco/setup.odb $@; exit 0; \
+	fi; \
+	FLOW_MODE=func FLOW_CORNER=slow ECO_INPUT=eco/setup.odb ECO_OUTPUT=eco/clock_routed.odb \
+		$(call TIME,eco_clock) $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(BUILD)/logs/eco_clock.log && \
+	if grep -q "^eco_clock: nothing to move" $(BUILD)/logs/eco_clock.log; then \
+		cp $(BUILD)/eco/clock_routed.odb $@; exit 0; \
+	fi; \
+	FLOW_MODE=func FLOW_CORNER=slow ECO_INPUT=eco/clock_routed.odb ECO_OUTPUT=eco/clock.odb \
+		$(call TIME,eco_antenna_clock) $(OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $(BUILD)/logs/eco_antenna_clock.log
+
 # The ECO's last session: hold repair at fast once more, since each antenna session routes the clock trunks
 # again from scratch and so moves clock arrivals (run 022: the slow session's trunk route left hold at fast
 # 0.011 ns short), then the open-net check and repair passes of flow/eco_final.sh, which route again only the
@@ -258,7 +284,7 @@ $(BUILD)/eco/setup.odb: $(BUILD)/eco/setup_inputs.sha
 # stopped. flow/eco_finish.tcl now routes every trunk from scratch when any is open, as the antenna sessions
 # do, and has not yet run in that form.
 ECO_FINAL ?= 0
-$(BUILD)/eco/final_inputs.sha: FORCE $(BUILD)/eco/setup.odb flow/eco_final.sh flow/eco.tcl flow/eco_finish.tcl \
+$(BUILD)/eco/final_inputs.sha: FORCE $(BUILD)/eco/clock.odb flow/eco_final.sh flow/eco.tcl flow/eco_finish.tcl \
 		flow/eco_route.tcl scripts/spef_open_nets.py flow/layers.tcl flow/extract.tcl flow/spef.tcl flow/corner.tcl \
 		flow/scenes.tcl flow/timing_report.tcl flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp,$(ECO) $(ECO_FINAL))
@@ -266,7 +292,7 @@ $(BUILD)/eco/final_inputs.sha: FORCE $(BUILD)/eco/setup.odb flow/eco_final.sh fl
 $(BUILD)/eco/windflower.odb: $(BUILD)/eco/final_inputs.sha
 	@mkdir -p $(BUILD)/eco $(BUILD)/reports $(BUILD)/logs
 	@if [ "$(ECO)" = 0 ] || [ "$(ECO_FINAL)" = 0 ]; then \
-		echo "eco: last session left out"; cp $(BUILD)/eco/setup.odb $@; exit 0; \
+		echo "eco: last session left out"; cp $(BUILD)/eco/clock.odb $@; exit 0; \
 	fi; \
 	OPENROAD="$(OPENROAD)" PYTHON=$(PYTHON) flow/eco_final.sh $(BUILD) 2>&1 | tee $(BUILD)/logs/eco_final.log
 

@@ -50,9 +50,9 @@ First review
      - high
      - ``wf_bist_seq`` tests one SRAM at a time.
      - ``bist`` and ``bist_stuck``; the BIST run's power on the final netlist against the workload's (``make
-       bist-power``): in run 037, 97.53 mW against 138.29 mW in the workload's peak window at the typical corner
+       bist-power``): in run 038, 97.52 mW against 138.28 mW in the workload's peak window at the typical corner
        (ratio 0.705). With every SRAM under test at once (``make bist-power-bad``) the same netlist draws
-       165.32 mW and the check fails, as it must
+       165.31 mW and the check fails, as it must
    * - R6
      - ``out_clk`` from a divider far from the output registers reaches its pin about 1 ns after the data.
      - high

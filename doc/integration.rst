@@ -74,14 +74,14 @@ Clocks
 duty cycle. In test mode ``phy_clk`` and ``spi_sclk`` are not used, because every flop runs on ``clk_core``.
 
 The FIFO entries of the PHY crossing ``u_phy_cdc`` are placed in a fence of about 359 um square east of the
-reorder column, between the first two line channels. In run 037 ``clk_phy`` reaches its latest register
+reorder column, between the first two line channels. In run 038 ``clk_phy`` reaches its latest register
 3.084 ns after the pad at slow at its late, derated arrival, within the target of 3.5 ns. Sign-off's clock
 check holds its port registers to their budget in every mode and corner.
 
-In run 037 ``clk_core``'s latest register is clocked 3.335 ns after the pad at slow at its late arrival,
-within the target of 3.5 ns, and the SRAM clock pins lead the registers' mean by 1.015 ns. They spread over
-0.178 ns, which misses the bound of 0.15 ns (``make clock-check``): line 0's reorder buffer SRAMs are
-clocked latest. Every SRAM input meets hold at every corner in run 037's sign-off.
+In run 038 ``clk_core``'s latest register is clocked 3.334 ns after the pad at slow at its late arrival,
+within the target of 3.5 ns, and the SRAM clock pins lead the registers' mean by 1.022 ns and spread over
+0.102 ns, within the bounds of 1.0 to 1.5 ns and 0.15 ns (``make clock-check``). Every SRAM input meets hold
+at every corner in run 038's sign-off.
 
 Board loads and timing at the pins
 ----------------------------------
@@ -170,18 +170,18 @@ Power
      - figure
      - from
    * - workload (all four lines at full rate and retransmitting, output saturated), typical corner
-     - 130.40 mW, of which 38.11 mW in the pad cells
-     - sign-off power check, run 037
+     - 130.39 mW, of which 38.11 mW in the pad cells
+     - sign-off power check, run 038
    * - memory BIST against the workload, final netlist, typical corner
-     - 97.53 mW against 138.29 mW (ratio 0.705)
-     - ``make bist-power``, run 037
+     - 97.52 mW against 138.28 mW (ratio 0.705)
+     - ``make bist-power``, run 038
    * - static IR drop at the workload's power
-     - 0.67% on VDD, 0.50% on VSS (8.04 mV and 5.94 mV)
-     - sign-off IR check, run 037
+     - 0.67% on VDD, 0.50% on VSS (8.03 mV and 5.94 mV)
+     - sign-off IR check, run 038
    * - supply current density at 1.25 times the workload's current
      - 0.524 mA/um on a VDD Metal1 rail, 87.4% of the check's limit (60% of the LEF's), and every wire and
        via within it
-     - ``make em-check``, run 037
+     - ``make em-check``, run 038
 
 The workload figures are averaged over the bench's power window, 30 us in which every line is locked and
 retransmitting, the PHY delivers a word on every ``phy_clk`` edge and the output takes a word on every
@@ -403,7 +403,6 @@ back with a tool that uses it, and both ran in run 030. The LEF and Liberty in `
 Open items
 ----------
 
-The design is not signed off: on the latest layout, run 037's, ``make clock-check`` fails on ``clk_core``'s
-SRAM clock spread, 0.178 ns at slow against the bound of 0.15 ns, and the check is listed in
-``signoff/pending`` as a miss. The README gives the cause, the other open items and the items that stay
-weak although no check fails: the small clock margins, the capacitance margin of the ECO and the ``clk_phy`` entry trees outside the PHY fence.
+The layout of run 038 (commit 20f72e1) is signed off: sign-off printed SIGNOFF PASS, and every own check
+passed on it. The README gives the items that stay weak although no check fails: the small clock margins,
+the capacitance margin of the ECO and the ``clk_phy`` entry trees outside the PHY fence.

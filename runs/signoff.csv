@@ -8,12 +8,12 @@ windflower,core_area_um2,6.0782e+06
 windflower,die_area_um2,1.01889e+07
 windflower,excepted_endpoints,1534
 windflower,exceptions,25
-windflower,hold_slack_ns,0.046663
+windflower,hold_slack_ns,0.046661
 windflower,max_delays_ns,8.5
 windflower,multicycles,3
 windflower,period_ns,8.51
-windflower,power_mw,130.405
-windflower,setup_slack_ns,0.017856
+windflower,power_mw,130.394
+windflower,setup_slack_ns,0.017577
 windflower,synth_cells,48834
 windflower,timed_endpoints,100773
-windflower,wire_length_um,5.44285e+06
+windflower,wire_length_um,5.44269e+06

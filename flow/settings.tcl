@@ -35,7 +35,8 @@ foreach corner {slow typ fast} pvt {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_antennanp}
 
-set thread_count 8
+# FLOW_THREADS sets another thread count, for a run on a shared machine
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set build_dir build/flow
 
 # Pad ring

@@ -355,6 +355,12 @@ and are cleared by the reset of their unit (listed per register). Fields not lis
      - RO
      - [6:0] NSLOTS, [15:8] words per slot W = floor(1024 / NSLOTS)
      - 0x0000_4010 (NSLOTS 16, W 64)
+   * - 0x0A
+     - ``REVISION``
+     - RO
+     - [7:0] metal revision, [15:8] all-layer revision with the major number in [15:12] and the minor number
+       in [11:8]
+     - 0x0000_1100 (release 1.1, metal revision 0)
 
 Line n (0 to 3) has its registers at base 0x10 x (n + 1).
 

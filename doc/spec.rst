@@ -332,6 +332,25 @@ synchroniser. Read data is held in a ``clk_core`` register and taken by the SPI 
 returned through a two-flop synchroniser, at the end of the turnaround byte. If the answer has not arrived by
 then, as while ``rst_n`` is low, the read returns 0xFFFF_FFFF.
 
+Revision
+~~~~~~~~
+
+``REVISION`` tells software which revision of the chip it talks to. Its all-layer revision ([15:8]) is a
+constant of ``wf_regs`` and is raised with each new set of base layers. Its metal revision ([7:0]) is 0 on the
+base layers of each all-layer revision and is raised by each metal revision made on them. Release 1.1 reads
+0x0000_1100.
+
+A metal revision changes only Metal1 to TopMetal2 and the vias between them (Via1 to TopVia2). It adds, moves
+and removes no cell, and every layer below Metal1, contacts included, stays as it was.
+
+Each metal revision bit N comes from a pair of kit tie cells that abut in one row:
+``u_core.u_regs.u_revision_bitN_low`` (``sg13g2_tielo``) and ``u_core.u_regs.u_revision_bitN_high``
+(``sg13g2_tiehi``). In release 1.1 the tie-low cell drives every bit's net, and each tie-high cell has no load.
+To flip bit N, you disconnect the bit's net from the cell that drives it and connect it to the other cell of
+the pair, so that the net keeps its name and its loads. The cell left without a load stays in place. Because
+all 16 cells share one name pattern, the frozen check of a metal revision can name them as
+``u_core.u_regs.u_revision_bit*`` among its exceptions.
+
 Resets
 ------
 

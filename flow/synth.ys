@@ -11,6 +11,12 @@ read_liberty -lib views/wf_ana_slow_1p08V_125C.lib
 script build/flow/synth/sources.ys
 hierarchy -check -top windflower
 
+# Keep the metal revision cells
+# wf_regs ties each metal revision bit to one cell of a tie-high and tie-low pair, and a metal revision moves
+# the bit's net to the other cell. Every cell of each pair must reach the netlist as instantiated, the one
+# without a load too. hilomap adds the design's own tie cells only later.
+setattr -set keep 1 t:sg13g2_tiehi t:sg13g2_tielo
+
 # Elaborate and flatten
 synth -top windflower -flatten -noabc
 chformal -remove

@@ -56,6 +56,10 @@ module wf_regs
   localparam logic [7:0] ADDR_ANA_CONTROL = 8'h07;
   localparam logic [7:0] ADDR_ANA_STATUS = 8'h08;
   localparam logic [7:0] ADDR_PARAMS = 8'h09;
+  localparam logic [7:0] ADDR_REVISION = 8'h0A;
+
+  // all-layer revision 1.1, major and minor nibbles
+  localparam logic [7:0] ALL_LAYER_REVISION = 8'h11;
 
   // line register offsets
   localparam logic [3:0] OFFSET_CONFIG = 4'h0;
@@ -78,6 +82,7 @@ module wf_regs
   logic [31:0] chip_value;
   logic [31:0] line_value;
   logic [31:0] read_value;
+  logic [7:0]  metal_revision;
 
   assign write_request = reg_req && reg_write;
   assign line_access = reg_addr[7:4] >= 4'd1 && reg_addr[7:4] <= 4'(LINES);
@@ -179,6 +184,27 @@ module wf_regs
     assign counter[n] = value;
   end
 
+  // Tie the metal revision bits
+  // Each bit is tied to the tie-low cell of a pair that stands side by side with a tie-high cell. A metal
+  // revision flips the bit by moving its net to the other cell of the pair on the metal and via layers
+  // alone, so the flow keeps every cell of the pair, unmerged and in place.
+  (* keep *) sg13g2_tielo u_revision_bit0_low (.L_LO(metal_revision[0]));
+  (* keep *) sg13g2_tiehi u_revision_bit0_high (.L_HI());
+  (* keep *) sg13g2_tielo u_revision_bit1_low (.L_LO(metal_revision[1]));
+  (* keep *) sg13g2_tiehi u_revision_bit1_high (.L_HI());
+  (* keep *) sg13g2_tielo u_revision_bit2_low (.L_LO(metal_revision[2]));
+  (* keep *) sg13g2_tiehi u_revision_bit2_high (.L_HI());
+  (* keep *) sg13g2_tielo u_revision_bit3_low (.L_LO(metal_revision[3]));
+  (* keep *) sg13g2_tiehi u_revision_bit3_high (.L_HI());
+  (* keep *) sg13g2_tielo u_revision_bit4_low (.L_LO(metal_revision[4]));
+  (* keep *) sg13g2_tiehi u_revision_bit4_high (.L_HI());
+  (* keep *) sg13g2_tielo u_revision_bit5_low (.L_LO(metal_revision[5]));
+  (* keep *) sg13g2_tiehi u_revision_bit5_high (.L_HI());
+  (* keep *) sg13g2_tielo u_revision_bit6_low (.L_LO(metal_revision[6]));
+  (* keep *) sg13g2_tiehi u_revision_bit6_high (.L_HI());
+  (* keep *) sg13g2_tielo u_revision_bit7_low (.L_LO(metal_revision[7]));
+  (* keep *) sg13g2_tiehi u_revision_bit7_high (.L_HI());
+
   // select a chip register
   always_comb begin
     chip_value = '0;
@@ -210,8 +236,12 @@ module wf_regs
   end
 
   // Status and counters of a line in reset read all ones, so software can tell a held line from a quiet one.
+  // REVISION is decoded ahead of the other registers because, as a case item of the chip registers, it made the
+  // synthesized netlist 3,400 um2 larger (53.6% at the floorplan on release 1.0's die, against 53.5%).
   always_comb begin
-    if (!line_access) begin
+    if (reg_addr == ADDR_REVISION) begin
+      read_value = {16'd0, ALL_LAYER_REVISION, metal_revision};
+    end else if (!line_access) begin
       read_value = chip_value;
     end else if (offset >= OFFSET_STATUS && !line_active[line_index]) begin
       read_value = '1;

@@ -70,12 +70,14 @@ module windflower_tb;
   localparam logic [7:0] REG_ANA_CONTROL = 8'h07;
   localparam logic [7:0] REG_ANA_STATUS = 8'h08;
   localparam logic [7:0] REG_PARAMS = 8'h09;
+  localparam logic [7:0] REG_REVISION = 8'h0A;
   localparam int CONFIG = 0;
   localparam int MAX_DELAY = 1;
   localparam int MAX_FRAME = 2;
   localparam int STATUS = 3;
   localparam int LAST_TS = 4;
   localparam logic [31:0] CHIP_ID = 32'h5746_4454;
+  localparam logic [31:0] REVISION = 32'h0000_1100;
 
   // Register map as the interface document's register map gives it. A line register's address is its offset
   // from the line's base, and fields holds the bits that the document lists.
@@ -116,6 +118,7 @@ module windflower_tb;
     chip_registers.push_back(document_entry(8'h08, "ANA_STATUS", "RO", 32'h0001_03FF, 32'h0));
     chip_registers.push_back(document_entry(8'h09, "PARAMS", "RO", 32'h0000_FF7F,
                                             {16'h0, 8'(1024 / slots), 1'b0, 7'(slots)}));
+    chip_registers.push_back(document_entry(8'h0A, "REVISION", "RO", 32'h0000_FFFF, REVISION));
     line_registers.push_back(document_entry(8'h0, "CONFIG", "RW", 32'h0001_1FFF, 32'h0000_0440));
     line_registers.push_back(document_entry(8'h1, "MAX_DELAY", "RW", 32'h0000_FFFF, 32'h0000_0400));
     line_registers.push_back(document_entry(8'h2, "MAX_FRAME", "RW", 32'h0000_0FFF, 32'd1526));
@@ -1922,6 +1925,17 @@ module windflower_tb;
              chip_registers.size(), line_registers.size());
     check_reset_values();
 
+    // read the identity and revision
+    spi_read(REG_ID, value);
+    $display("%0.1f ns: ID reads 0x%08x", $realtime, value);
+    if (value !== CHIP_ID)
+      fail($sformatf("ID reads 0x%08x, expected 0x%08x", value, CHIP_ID));
+    spi_read(REG_REVISION, value);
+    $display("%0.1f ns: REVISION reads 0x%08x, all-layer revision %0d.%0d, metal revision %0d", $realtime, value,
+             value[15:12], value[11:8], value[7:0]);
+    if (value !== REVISION)
+      fail($sformatf("REVISION reads 0x%08x, expected 0x%08x", value, REVISION));
+
     // send words to the disabled lines
     $display("%0.1f ns: words for disabled lines", $realtime);
     for (int i = 0; i < 40; i++)
@@ -1967,7 +1981,7 @@ module windflower_tb;
     check_read_only();
     expect_read(REG_LINE_DROPPED, 32'd75, "LINE_DROPPED after a write");
     expect_read(REG_PHY_DROPPED, 32'd19, "PHY_DROPPED after a write");
-    unmapped = '{8'h0A, 8'h0F, 8'h15, 8'h45, 8'h50, 8'hFF};
+    unmapped = '{8'h0B, 8'h0F, 8'h15, 8'h45, 8'h50, 8'hFF};
     foreach (unmapped[i]) begin
       spi_write(unmapped[i], 32'hFFFF_FFFF);
       expect_read(unmapped[i], 32'h0, "unmapped");

@@ -18,7 +18,7 @@ ANA_VIEWS := views/wf_ana.lef views/wf_ana_slow_1p08V_125C.lib views/wf_ana_typ_
 	views/wf_ana_fast_1p32V_m40C.lib
 
 .PHONY: all synth floorplan scan pdn place cts hold grt route eco final gds flow-ci ci-checks check-floorplan check-floorplan-bad \
-	check-spef-open views model clean FORCE
+	check-floorplan-moved check-spef-open views model clean FORCE
 
 all: gds
 
@@ -331,7 +331,7 @@ gds: $(BUILD)/final/windflower.gds
 # Continuous integration: the flow through legal placement, without repair, then its checks
 flow-ci:
 	$(MAKE) place PLACE_EFFORT=ci
-	$(MAKE) ci-checks check-floorplan check-floorplan-bad PLACE_EFFORT=ci
+	$(MAKE) ci-checks check-floorplan check-floorplan-bad check-floorplan-moved PLACE_EFFORT=ci
 
 ci-checks: $(BUILD)/place/windflower.odb
 	for mode in func bist shift; do \
@@ -347,6 +347,26 @@ check-floorplan-bad: $(BUILD)/place/windflower.odb
 	@if $(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place/bad_port_pin.odb > $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
 		echo "check-floorplan-bad: the check passed a port pin on TopMetal2"; exit 1; fi
 	@grep "FAIL" $(BUILD)/logs/check_floorplan_bad.log
+
+# The floorplan check on copies with the die, the core box or a pad moved, where it must fail on each and name
+# what moved
+check-floorplan-moved: $(BUILD)/place/windflower.odb
+	@for kind in die core pad; do \
+		case $$kind in \
+			die) expected="FAIL die (";; \
+			core) expected="FAIL core box (";; \
+			pad) expected="FAIL pad ring cells differ from release 1.0: 1$$";; \
+		esac; \
+		$(OPENROAD) -python scripts/floorplan_moved.py $(BUILD)/place/windflower.odb $(BUILD)/place/moved_$$kind.odb \
+			$$kind || exit 1; \
+		if $(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place/moved_$$kind.odb \
+				> $(BUILD)/logs/check_floorplan_moved_$$kind.log 2>&1; then \
+			echo "check-floorplan-moved: the check passed a database with the $$kind moved"; exit 1; fi; \
+		grep "FAIL" $(BUILD)/logs/check_floorplan_moved_$$kind.log; \
+		grep -q "$$expected" $(BUILD)/logs/check_floorplan_moved_$$kind.log || \
+			{ echo "check-floorplan-moved: the check did not fail on the moved $$kind"; exit 1; }; \
+	done
+	@echo "check-floorplan-moved: passed, the check fails on each moved copy"
 
 # The open-net check on its cases: the connected one must list no partial net, the open one its open trunk
 check-spef-open:

@@ -446,8 +446,11 @@ The die is pad-limited. Each edge holds 31 pad slots between 180 um corners, and
 latch-up rule is 2 um wide. With the bond pads and the seal-ring margin outside the ring, that gives a die of
 at least 3,184 um. The core box lies inside the pads and a 40 um core ring. Its lower-right 35% of width by 40%
 of height is the notch, with no rows and no signal routing, which holds ``wf_ana``. Utilization is (standard
-cells + SRAMs) over (core box less notch) with the synthesized netlist. The die is the larger of the pad ring
-and the size that gives 53%, rounded up to a step of the pad pitch.
+cells + SRAMs) over (core box less notch) with the synthesized netlist. Release 1.0's die was the larger of the
+pad ring and the size that gives 53%, rounded up to a whole 2 um step of the pad gaps: 3,192 um square, with
+the core box from (362.88, 362.88) to (2,829.12, 2,827.44) um. Every later release keeps that die, that core
+box and each pad ring cell in its release 1.0 place (``flow/floorplan-1.0.txt``), so that it drops in where
+release 1.0 sits. Its utilization at the floorplan must stay within half a point of 53%.
 
 .. list-table::
    :header-rows: 1

@@ -31,22 +31,35 @@ foreach inst [$block getInsts] {
 }
 if {[llength $sram_names] != 12} { error "floorplan: expected 12 SRAMs, found [llength $sram_names]" }
 
-# Size the die
-# The core box less the notch holds the cells and SRAMs at the target utilization, and the die is that
-# core box plus the pad ring band, rounded up so that the 31 pads a side leave an even number of um of
-# gaps; the ring needs at least a 2 um gap at each of its 32 places. The gaps are spread as evenly as
-# whole 2 um steps allow and closed with I/O fillers.
+# Work out the die that the netlist and the pad ring would need
+# The report gives the die whose core box less the notch holds the cells and SRAMs at the target
+# utilization, and the smallest die that leaves the ring at least a 2 um gap at each of its 32 places.
 set notch_fraction [expr {$notch_width_fraction * $notch_height_fraction}]
 set core_needed [expr {sqrt(($cell_area + $sram_area) / $target_utilization / (1.0 - $notch_fraction))}]
 set die_for_area [expr {$core_needed + 2 * $core_offset}]
 set ring_pads [expr {2 * ($io_offset + $pad_depth) + $pad_slots * $pad_width}]
 set die_for_ring [expr {$ring_pads + ($pad_slots + 1) * $pad_gap_min}]
 
-# Keep release 1.0's die
-# Rounded up from the 53% outline, run 031's netlist needed 3,193.48 um and made the die 3,194 um, over the
-# die area goal of 10,190,000 um2. The die stays at release 1.0's 3,192 um, so that pads and pinout hold,
-# and the floorplan check holds the utilization to 53% within half a point.
-set die_size 3192.0
+# Keep release 1.0's die, core box and pads
+# Every release from 1.1 on drops in where release 1.0 sits, so the die, the core box and every pad ring cell
+# stand where flow/floorplan-1.0.txt puts them, whatever area synthesis reports. Rounded up from the 53%
+# outline, run 031's netlist would have made the die 3,194 um, over the die area goal of 10,190,000 um2, and
+# any other die moves every pad slot. The floorplan check holds the utilization to 53% within half a point.
+set release_pads [dict create]
+set table [open flow/floorplan-1.0.txt]
+foreach line [split [read $table] "\n"] {
+    switch [lindex $line 0] {
+        die { set release_die [lrange $line 1 4] }
+        core { set release_core [lrange $line 1 4] }
+        pad { dict set release_pads [lindex $line 1] [lrange $line 2 4] }
+    }
+}
+close $table
+set die_size [lindex $release_die 2]
+if {[lindex $release_die 0] != 0 || [lindex $release_die 1] != 0 || [lindex $release_die 3] != $die_size} {
+    error "floorplan: the release 1.0 die $release_die is not a square from the origin"
+}
+# The gaps are spread as evenly as whole 2 um steps allow and closed with I/O fillers.
 set gap_total [expr {int(round($die_size - $ring_pads))}]
 if {$gap_total % 2 != 0 || $gap_total < ($pad_slots + 1) * $pad_gap_min} {
     error "floorplan: a $die_size um die leaves $gap_total um of pad gaps a side"
@@ -60,13 +73,15 @@ proc slot_offset {slot} {
     return [expr {$slot * $pad_width + 2 * (($slot + 1) * $steps / ($pad_slots + 1))}]
 }
 
-# Snap the core box to sites and rows
-set core_x0 $core_offset
-set core_y0 $core_offset
-set core_x1 [expr {$core_x0 + floor(($die_size - 2 * $core_offset) / $site_width) * $site_width}]
-set core_y1 [expr {$core_y0 + floor(($die_size - 2 * $core_offset) / $row_height) * $row_height}]
+# Take the core box, which must lie on the site and row grid
+lassign $release_core core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
+foreach {length step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+        error "floorplan: the core box $release_core is off the $step um grid"
+    }
+}
 
 # Cut the notch from the lower right of the core box, rounded out to the site and row grid
 set notch_x0 [expr {$core_x1 - ceil($notch_width_fraction * $core_width / $site_width) * $site_width}]
@@ -207,6 +222,30 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
     place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler400
 }
 connect_by_abutment
+
+# Hold every pad ring cell to release 1.0's place
+set moved_pads {}
+set ring_cells 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_IOPad* $master] && $master ne "sg13g2_Corner"} continue
+    incr ring_cells
+    set name [string map {\\ {}} [$inst getName]]
+    lassign [$inst getLocation] x y
+    set place [list [format %.2f [ord::dbu_to_microns $x]] [format %.2f [ord::dbu_to_microns $y]] [$inst getOrient]]
+    if {![dict exists $release_pads $name]} {
+        lappend moved_pads "$name is not in release 1.0"
+    } elseif {[lindex $place 0] != [lindex [dict get $release_pads $name] 0]
+            || [lindex $place 1] != [lindex [dict get $release_pads $name] 1]
+            || [lindex $place 2] ne [lindex [dict get $release_pads $name] 2]} {
+        lappend moved_pads "$name at $place, not [dict get $release_pads $name]"
+    }
+}
+if {$ring_cells != [dict size $release_pads]} {
+    lappend moved_pads "$ring_cells pad ring cells against [dict size $release_pads] in release 1.0"
+}
+if {[llength $moved_pads] > 0} { error "floorplan: pads differ from release 1.0: [join $moved_pads {; }]" }
+puts "floorplan: $ring_cells pad ring cells at their release 1.0 places"
 
 # List pad names without the database's escapes on bus brackets, which place_bondpad would not match
 set pad_names {}

@@ -50,6 +50,49 @@ die_width = um(die.xMax() - die.xMin())
 check(die_width >= 2840 + 2 * 140, f"die {die_width:.0f} um is below the 2,840 um ring and its seal ring")
 
 
+# Release 1.0's die, core box and pad ring
+# Every release from 1.1 on drops in where release 1.0 sits, so the die, the core box and each pad ring
+# cell's origin and orientation must equal release 1.0's, which flow/floorplan-1.0.txt holds.
+print("check_floorplan: die, core box and pads against release 1.0")
+release_die = release_core = None
+release_pads = {}
+try:
+    for line in open("flow/floorplan-1.0.txt"):
+        words = line.split()
+        if words and words[0] == "die":
+            release_die = tuple(float(word) for word in words[1:5])
+        elif words and words[0] == "core":
+            release_core = tuple(float(word) for word in words[1:5])
+        elif words and words[0] == "pad":
+            release_pads[words[1]] = (float(words[2]), float(words[3]), words[4])
+except (OSError, ValueError, IndexError):
+    pass
+if check(release_die and release_core and release_pads, "cannot read release 1.0's floorplan from flow/floorplan-1.0.txt"):
+    die_box = (um(die.xMin()), um(die.yMin()), um(die.xMax()), um(die.yMax()))
+    check(all(abs(a - b) < 0.005 for a, b in zip(die_box, release_die)),
+          f"die {die_box} is not release 1.0's {release_die}")
+    check(all(abs(a - b) < 0.005 for a, b in zip((core_x0, core_y0, core_x1, core_y1), release_core)),
+          f"core box {(core_x0, core_y0, core_x1, core_y1)} is not release 1.0's {release_core}")
+    ring = {}
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if master.startswith("sg13g2_IOPad") or master == "sg13g2_Corner":
+            x, y = inst.getLocation()
+            ring[inst.getName().replace("\\", "")] = (um(x), um(y), inst.getOrient())
+    moved = []
+    for name, (x, y, orient) in sorted(release_pads.items()):
+        place = ring.get(name)
+        if place is None:
+            moved.append(f"{name} is missing")
+        elif abs(place[0] - x) >= 0.005 or abs(place[1] - y) >= 0.005 or place[2] != orient:
+            moved.append(f"{name} at ({place[0]:.2f}, {place[1]:.2f}) {place[2]}, not ({x:.2f}, {y:.2f}) {orient}")
+    moved += [f"{name} is not in release 1.0" for name in sorted(ring) if name not in release_pads]
+    for line in moved[:5]:
+        print(f"check_floorplan: pad {line}")
+    check(not moved, f"pad ring cells differ from release 1.0: {len(moved)}")
+    print(f"check_floorplan: {len(ring)} pad ring cells, {len(moved)} differ from release 1.0")
+
+
 def in_notch(box, margin=4.0):
     return um(box.xMax()) > notch_x0 + margin and um(box.yMin()) < notch_y1 - margin
 

@@ -348,14 +348,15 @@ check-floorplan-bad: $(BUILD)/place/windflower.odb
 		echo "check-floorplan-bad: the check passed a port pin on TopMetal2"; exit 1; fi
 	@grep "FAIL" $(BUILD)/logs/check_floorplan_bad.log
 
-# The floorplan check on copies with the die, the core box or a pad moved, where it must fail on each and name
-# what moved
+# The floorplan check on copies with the die, the core box, a pad or a revision cell moved, where it must fail
+# on each and name what moved
 check-floorplan-moved: $(BUILD)/place/windflower.odb
-	@for kind in die core pad; do \
+	@for kind in die core pad revision; do \
 		case $$kind in \
 			die) expected="FAIL die (";; \
 			core) expected="FAIL core box (";; \
 			pad) expected="FAIL pad ring cells differ from release 1.0: 1$$";; \
+			revision) expected="FAIL revision bit 3's cells do not abut in one row";; \
 		esac; \
 		$(OPENROAD) -python scripts/floorplan_moved.py $(BUILD)/place/windflower.odb $(BUILD)/place/moved_$$kind.odb \
 			$$kind || exit 1; \

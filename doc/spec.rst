@@ -351,6 +351,13 @@ the pair, so that the net keeps its name and its loads. The cell left without a 
 all 16 cells share one name pattern, the frozen check of a metal revision can name them as
 ``u_core.u_regs.u_revision_bit*`` among its exceptions.
 
+The flow keeps the 16 cells through every stage. Synthesis keeps them as instantiated, with a keep attribute
+in the RTL and in ``flow/synth.ys``, and never merges them with the design's own tie cells. The placement stage
+puts the eight pairs in one row, centred on the cells that read the bits, and fixes them there. It also marks
+the cells and the bits' nets dont-touch, so that tie splitting, buffering, resizing and buffer removal leave
+them alone in that stage and every later one. The floorplan check fails when a pair no longer abuts in one row,
+or when a cell or net has lost its mark.
+
 Resets
 ------
 

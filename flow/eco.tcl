@@ -33,11 +33,13 @@ set hold_slack [dict get $worst_slack hold]
 puts "eco: routed worst setup slack $setup_slack ns, hold slack $hold_slack ns"
 # Tie cells: synthesis leaves one tie-high and one tie-low cell for the whole design (1,563 loads on the
 # tie-high net of the routed layout), which the placement stage never split. The first session splits them,
-# a tie cell for each load, placed beside it.
+# a tie cell for each load, placed beside it. The metal revision cells are dont-touch, keep their loads and
+# are not counted.
 set tie_loads 0
 foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
             set tie_loads [expr {max($tie_loads, [llength [$net getITerms]] - 1)}]
         }
     }

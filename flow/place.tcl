@@ -122,16 +122,81 @@ puts [format "place: %d PHY crossing entry cells (%.0f um2 with padding) fenced 
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -routability_driven
 step_done "global placement"
 
+# Place the metal revision cells
+# wf_regs ties each bit of REVISION's metal revision to one cell of a tie-low and tie-high pair, and a metal
+# revision moves the bit's net to the other cell. The eight pairs stand in one row, each pair abutting and
+# the row centred on the cells that read the bits, and are fixed there. The cells and the bits' nets are
+# dont-touch, which keeps repair_tie_fanout, buffering, resizing and buffer removal away from them in this
+# and every later stage.
+set revision_cells {}
+set revision_pins {}
+set sum_x 0
+set sum_y 0
+set loads 0
+for {set bit 0} {$bit < 8} {incr bit} {
+    foreach side {low high} {
+        set inst [$block findInst u_core.u_regs.u_revision_bit${bit}_$side]
+        if {$inst eq "NULL"} { error "place: no revision cell u_core.u_regs.u_revision_bit${bit}_$side" }
+        lappend revision_cells $inst
+    }
+    set net [[[$block findInst u_core.u_regs.u_revision_bit${bit}_low] findITerm L_LO] getNet]
+    if {$net eq "NULL"} { error "place: revision bit $bit drives no net" }
+    lappend revision_pins u_core.u_regs.u_revision_bit${bit}_low/L_LO
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr loads
+    }
+}
+if {$loads == 0} { error "place: no cell reads the revision bits" }
+set revision_width 0
+foreach inst $revision_cells { incr revision_width [[$inst getMaster] getWidth] }
+set revision_x [expr {$sum_x / $loads - $revision_width / 2}]
+set revision_y [expr {$sum_y / $loads}]
+
+# Take the nearest row that holds the whole group outside the PHY crossing's fence and the divider
+set divider_box [$divider getBBox]
+set nearest ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $revision_width} continue
+    set x [expr {min(max($revision_x, [$box xMin]), [$box xMax] - $revision_width)}]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_dbu) * $site_dbu}]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set x1 [expr {$x + $revision_width}]
+    if {$x < $fence_x1 && $x1 > $fence_x0 && $y0 < $fence_y1 && $y1 > $fence_y0} continue
+    if {$x < [$divider_box xMax] && $x1 > [$divider_box xMin] && $y0 < [$divider_box yMax] && $y1 > [$divider_box yMin]} continue
+    set gap [expr {abs($x - $revision_x) + abs($y0 - $revision_y)}]
+    if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $row $x] }
+}
+if {$nearest eq ""} { error "place: no row holds the revision cells" }
+lassign $nearest gap row x
+foreach inst $revision_cells {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
+}
+set_dont_touch [get_cells [lmap inst $revision_cells { $inst getName }]]
+# Find the bits' nets by their tie-low pins, because the timer does not match the escaped names of bus nets
+set_dont_touch [get_nets -of_objects [get_pins $revision_pins]]
+puts [format "place: revision cells at %.2f %.2f um, %.0f um from the centre of their %d loads" \
+    [ord::dbu_to_microns [lindex [[lindex $revision_cells 0] getLocation] 0]] \
+    [ord::dbu_to_microns [[$row getBBox] yMin]] [ord::dbu_to_microns $gap] $loads]
+
 # Split the tie cells
 # Synthesis leaves one tie-high and one tie-low cell for the whole design (1,563 and 272 loads in run 010,
 # mostly SRAM mask and control pins), whose nets broke the slew and capacitance limits at sign-off. Each
-# load gets a tie cell of its own beside it.
+# load gets a tie cell of its own beside it. The revision cells are dont-touch and keep their loads.
 set stdcell_lib [get_name [lindex [get_libs *stdcell*] 0]]
 repair_tie_fanout -separation 2 $stdcell_lib/sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 $stdcell_lib/sg13g2_tielo/L_LO
 set tie_fanout 0
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             set tie_fanout [expr {max($tie_fanout, [llength [[$iterm getNet] getITerms]] - 1)}]

@@ -374,6 +374,32 @@ for index in range(8):
 check(len(lengths) == 8 and max(lengths) - min(lengths) <= 1, f"chains are not balanced within one flop: {lengths}")
 check(seen == scan_flops, f"{len(scan_flops - seen)} scan flops are on no chain")
 
+# Metal revision cells
+# Each revision bit's tie-low cell drives the bit, and its tie-high cell abuts it in the same row with no
+# load, fixed and dont-touch, so that a metal revision can move the bit's net from one to the other.
+print("check_floorplan: metal revision cells")
+pairs = 0
+for bit in range(8):
+    low = block.findInst(f"u_core.u_regs.u_revision_bit{bit}_low")
+    high = block.findInst(f"u_core.u_regs.u_revision_bit{bit}_high")
+    if not check(low is not None and high is not None, f"revision bit {bit} has lost a cell of its pair"):
+        continue
+    check(low.getMaster().getName() == "sg13g2_tielo" and high.getMaster().getName() == "sg13g2_tiehi",
+          f"revision bit {bit}'s cells are {low.getMaster().getName()} and {high.getMaster().getName()}")
+    low_box, high_box = low.getBBox(), high.getBBox()
+    if check(low_box.yMin() == high_box.yMin() and low_box.xMax() == high_box.xMin(),
+             f"revision bit {bit}'s cells do not abut in one row"):
+        pairs += 1
+    check(low.getPlacementStatus() == "FIRM" and high.getPlacementStatus() == "FIRM",
+          f"revision bit {bit}'s cells are not fixed")
+    check(low.isDoNotTouch() and high.isDoNotTouch(), f"revision bit {bit}'s cells are not dont-touch")
+    net = low.findITerm("L_LO").getNet()
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
+    check(net is not None and net.isDoNotTouch() and loads,
+          f"revision bit {bit}'s net is missing, not dont-touch or without a load")
+    check(high.findITerm("L_HI").getNet() is None, f"revision bit {bit}'s tie-high cell drives a net")
+print(f"check_floorplan: {pairs} of 8 revision pairs abut in one row")
+
 # Routing layers in the flow's settings and in the design
 print("check_floorplan: routing layers")
 layer_order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]

@@ -1,6 +1,6 @@
 # Bad inputs for the floorplan check: a copy of a placed database with the die 2 um wider, the core box one
-# site east, or phy_valid's pad 2 um east.
-# Usage: openroad -python scripts/floorplan_moved.py IN.odb OUT.odb die|core|pad
+# site east, phy_valid's pad 2 um east or revision bit 3's tie-high cell one site off its pair.
+# Usage: openroad -python scripts/floorplan_moved.py IN.odb OUT.odb die|core|pad|revision
 import sys
 
 import odb
@@ -34,6 +34,11 @@ elif kind == "pad":
     if pad is None:
         sys.exit("floorplan_moved: no pad u_pad_phy_valid")
     move(pad, 2 * unit)
+elif kind == "revision":
+    cell = block.findInst("u_core.u_regs.u_revision_bit3_high")
+    if cell is None:
+        sys.exit("floorplan_moved: no cell u_core.u_regs.u_revision_bit3_high")
+    move(cell, site)
 else:
     sys.exit(f"floorplan_moved: unknown kind {kind}")
 odb.write_db(db, output)

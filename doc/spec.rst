@@ -332,6 +332,32 @@ synchroniser. Read data is held in a ``clk_core`` register and taken by the SPI 
 returned through a two-flop synchroniser, at the end of the turnaround byte. If the answer has not arrived by
 then, as while ``rst_n`` is low, the read returns 0xFFFF_FFFF.
 
+Revision
+~~~~~~~~
+
+``REVISION`` tells software which revision of the chip it talks to. Its all-layer revision ([15:8]) is a
+constant of ``wf_regs`` and is raised with each new set of base layers. Its metal revision ([7:0]) is 0 on the
+base layers of each all-layer revision and is raised by each metal revision made on them. Release 1.1 reads
+0x0000_1100.
+
+A metal revision changes only Metal1 to TopMetal2 and the vias between them (Via1 to TopVia2). It adds, moves
+and removes no cell, and every layer below Metal1, contacts included, stays as it was.
+
+Each metal revision bit N comes from a pair of kit tie cells that abut in one row:
+``u_core.u_regs.u_revision_bitN_low`` (``sg13g2_tielo``) and ``u_core.u_regs.u_revision_bitN_high``
+(``sg13g2_tiehi``). In release 1.1 the tie-low cell drives every bit's net, and each tie-high cell has no load.
+To flip bit N, you disconnect the bit's net from the cell that drives it and connect it to the other cell of
+the pair, so that the net keeps its name and its loads. The cell left without a load stays in place. Because
+all 16 cells share one name pattern, the frozen check of a metal revision can name them as
+``u_core.u_regs.u_revision_bit*`` among its exceptions.
+
+The flow keeps the 16 cells through every stage. Synthesis keeps them as instantiated, with a keep attribute
+in the RTL and in ``flow/synth.ys``, and never merges them with the design's own tie cells. The placement stage
+puts the eight pairs in one row, centred on the cells that read the bits, and fixes them there. It also marks
+the cells and the bits' nets dont-touch, so that tie splitting, buffering, resizing and buffer removal leave
+them alone in that stage and every later one. The floorplan check fails when a pair no longer abuts in one row,
+or when a cell or net has lost its mark.
+
 Resets
 ------
 
@@ -427,8 +453,11 @@ The die is pad-limited. Each edge holds 31 pad slots between 180 um corners, and
 latch-up rule is 2 um wide. With the bond pads and the seal-ring margin outside the ring, that gives a die of
 at least 3,184 um. The core box lies inside the pads and a 40 um core ring. Its lower-right 35% of width by 40%
 of height is the notch, with no rows and no signal routing, which holds ``wf_ana``. Utilization is (standard
-cells + SRAMs) over (core box less notch) with the synthesized netlist. The die is the larger of the pad ring
-and the size that gives 53%, rounded up to a step of the pad pitch.
+cells + SRAMs) over (core box less notch) with the synthesized netlist. Release 1.0's die was the larger of the
+pad ring and the size that gives 53%, rounded up to a whole 2 um step of the pad gaps: 3,192 um square, with
+the core box from (362.88, 362.88) to (2,829.12, 2,827.44) um. Every later release keeps that die, that core
+box and each pad ring cell in its release 1.0 place (``flow/floorplan-1.0.txt``), so that it drops in where
+release 1.0 sits. Its utilization at the floorplan must stay within half a point of 53%.
 
 .. list-table::
    :header-rows: 1

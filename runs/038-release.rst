@@ -131,7 +131,8 @@ In the same ``make signoff``, after the sign-off run, every own check passed, an
   b7d764d26dbb3546a7bb845a14635067492e66ab9e63831cf5d3511a2c364077, and the same 20,472,829 records.
   ``make gds-records-bad`` passed.
 
-The kit's extra DRC rules (``make drc-extra``) had not run on this GDS when this record was written.
+After ``make signoff``, ``make drc-extra`` ran the kit's extra DRC rules on the same GDS in the same build
+folder (4 threads): 3 of 3 items passed in 4,568 s (``runs/038-drc-extra.txt``).
 
 What was not run
 ----------------

@@ -35,4 +35,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 035-release,bb6f0a9,final (make signoff from an empty build folder; sign-off run ended by the out-of-memory killer during LVS after slack failed on one setup endpoint at -0.004 ns; clock check failed on late insertion 3.550 ns; other own checks passed),-0.004,-0.004,,0,0 (main rules; LVS not run),3735837,47054
 036-release,4f58f44,place (make signoff from an empty build folder; stopped in the tree stage; its first global route ends with 40 gcells over capacity after 100 iterations; a first start at c18661a was stopped in placement at 54.1% floorplan utilization),-0.072,-0.595,,40 (tree-stage global route),,3441625,48865
 037-release,12e5d17,final (make signoff from an empty build folder on the inputs of commit 596ba5e: SIGNOFF FAIL on slack alone at -0.196 ns; make signoff at commit 12e5d17 with the ECO setup session on a copy of that build folder: SIGNOFF PASS (29 checks); clock check failed on SRAM spread 0.178 ns with late insertion 3.335 ns and lead 1.015 ns met),0.018,0,0.047,0,0 (clean; extra rules not run),3764945,48834
-038-release,20f72e1,final (make signoff at commit 20f72e1 on a copy of run 037's second build folder, resumed at the ECO clock session: SIGNOFF PASS (29 checks) and every own check passed; clock check spread 0.102 ns, late insertion 3.334 ns, lead 1.022 ns),0.018,0,0.047,0,0 (clean; extra rules not run),3764951,48834
+038-release,20f72e1,final (make signoff at commit 20f72e1 on a copy of run 037's second build folder, resumed at the ECO clock session: SIGNOFF PASS (29 checks) and every own check passed; clock check spread 0.102 ns, late insertion 3.334 ns, lead 1.022 ns),0.018,0,0.047,0,0 (clean; extra rules clean),3764951,48834

@@ -93,7 +93,7 @@ $(BUILD)/pdn/windflower.odb: $(BUILD)/pdn/inputs.sha
 pdn: $(BUILD)/pdn/windflower.odb
 
 # Placement, scan stitching, repair and reports
-$(BUILD)/place/inputs.sha: FORCE $(BUILD)/pdn/windflower.odb flow/place.tcl flow/scan_stitch.tcl \
+$(BUILD)/place/inputs.sha: FORCE $(BUILD)/pdn/windflower.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
 		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp,$(PLACE_EFFORT))
 

@@ -897,6 +897,15 @@ estimate_parasitics -placement
 source flow/clock_report.tcl
 step_done "constraints on the built trees"
 
+# Keep repair off the spare flops
+# The tree builder has clustered them into leaves, so they can now be dont-touch like the other spare cells.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_r*_flop_* [$inst getName]]} { lappend spare_flops [$inst getName] }
+}
+if {[llength $spare_flops] > 0} { set_dont_touch [get_cells $spare_flops] }
+puts "cts: [llength $spare_flops] spare flops set dont-touch"
+
 # Repair setup at the slow corner
 # Hold is repaired at the fast corner in sessions of its own.
 set_dont_touch [get_nets [$out_clk_net getName]]

@@ -187,6 +187,9 @@ puts [format "place: revision cells at %.2f %.2f um, %.0f um from the centre of 
     [ord::dbu_to_microns [lindex [[lindex $revision_cells 0] getLocation] 0]] \
     [ord::dbu_to_microns [[$row getBBox] yMin]] [ord::dbu_to_microns $gap] $loads]
 
+# Place the spare cell islands
+source flow/spares.tcl
+
 # Split the tie cells
 # Synthesis leaves one tie-high and one tie-low cell for the whole design (1,563 and 272 loads in run 010,
 # mostly SRAM mask and control pins), whose nets broke the slew and capacitance limits at sign-off. Each

@@ -65,3 +65,28 @@ set target_utilization 0.53
 # Macro spacing
 set macro_halo 20.0
 set mouth_depth 40.0
+
+# Spare cell islands
+# Each island holds the mix below (kind, master, count) and tie-low cells that hold its inputs, at most
+# spare_tie_fanout pins each. Islands stand on a square grid of spare_pitch um, and every logic cell must lie
+# within spare_reach um of an island's centre, in a straight line. Islands keep spare_macro_band um free
+# beyond each macro halo.
+set spare_mix {
+    inv sg13g2_inv_1 2
+    nand2 sg13g2_nand2_1 3
+    nor2 sg13g2_nor2_1 2
+    aoi sg13g2_a21oi_1 2
+    oai sg13g2_o21ai_1 1
+    mux2 sg13g2_mux2_1 1
+    xor2 sg13g2_xor2_1 1
+    xnor2 sg13g2_xnor2_1 1
+    buf sg13g2_buf_4 1
+    flop sg13g2_dfrbpq_1 2
+    tiehi sg13g2_tiehi 1
+    tielo sg13g2_tielo 1
+}
+set spare_tie_fanout 8
+set spare_pitch 200.0
+set spare_reach 200.0
+set spare_macro_band 10.0
+

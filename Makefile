@@ -135,7 +135,7 @@ $(BUILD)/hold/windflower.odb: $(BUILD)/hold/inputs.sha
 hold: $(BUILD)/hold/windflower.odb
 
 # Global routing: setup repair at slow, hold repair at fast and typical, then setup again and filler cells
-$(BUILD)/grt/inputs.sha: FORCE $(BUILD)/hold/windflower.odb flow/grt.tcl flow/layers.tcl flow/rebuffer_chains.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
+$(BUILD)/grt/inputs.sha: FORCE $(BUILD)/hold/windflower.odb flow/grt.tcl flow/decap.tcl flow/layers.tcl flow/rebuffer_chains.tcl flow/corner.tcl flow/scenes.tcl flow/timing_report.tcl \
 		flow/settings.tcl flow/rc.tcl $(SDC_FILES)
 	$(call stamp)
 

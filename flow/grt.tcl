@@ -144,8 +144,10 @@ switch $grt_step {
         global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_finish_repair.rpt
         step_done "setup repair"
 
-        # Fill the rows ahead of detailed routing
-        # Decap cells are left out because they break the Metal1 spacing rule M1.b beside some cells.
+        # Place and lock the decap, then fill the rows, ahead of detailed routing
+        # Decap placed after detailed routing broke the Metal1 spacing rule M1.b beside some cells.
+        source flow/decap.tcl
+        step_done "decap"
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         check_placement -verbose
         global_connect

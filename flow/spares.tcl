@@ -248,6 +248,8 @@ foreach island $islands {
             $inst setOrient [lindex $orients $row]
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
+            [$inst findITerm VDD] connect [$block findNet VDD]
+            [$inst findITerm VSS] connect [$block findNet VSS]
             incr x [[$inst getMaster] getWidth]
             dict set cells $suffix $inst
         }
@@ -285,6 +287,7 @@ foreach island $islands {
 }
 
 # Keep every repair off the spare gates and their tie nets
+# global_connect passes over dont-touch cells, so the supply pins were connected above.
 # The spare flops stay free of dont-touch until the tree stage has built the clock tree, because the tree
 # builder stops on a dont-touch sink (ODB-0370). No repair has a path to change them: their data and reset
 # are tied and their outputs are open.

@@ -147,6 +147,9 @@ switch $grt_step {
         # Place and lock the decap, then fill the rows, ahead of detailed routing
         # Decap placed after detailed routing broke the Metal1 spacing rule M1.b beside some cells.
         source flow/decap.tcl
+        # Legalize once more, because filler placement works on the grid of the last legalization. Without
+        # this step it filled over the decap, and check_placement stopped the stage (DPL-0033).
+        detailed_placement
         step_done "decap"
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         check_placement -verbose

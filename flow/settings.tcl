@@ -94,8 +94,10 @@ set spare_macro_band 10.0
 # decap_target_ff is the specification's amount, and decap_8_ff the capacitance of one sg13g2_decap_8 at
 # typical from scripts/decap_capacitance.sh. Decap is shared by power over bins of decap_bin um, each filled
 # to at most decap_bin_share of its free sites, and keeps decap_macro_band um free beyond each macro halo.
+# The bins that hold cells had room for 66,183 decap cells at the global routing stage, of which the amount
+# takes 56%, so each bin may take 60% and keeps the rest for the ECO's cells.
 set decap_target_ff 1309000
 set decap_8_ff 35.46
 set decap_bin 50.0
-set decap_bin_share 0.5
+set decap_bin_share 0.6
 set decap_macro_band 10.0

@@ -18,7 +18,7 @@ ANA_VIEWS := views/wf_ana.lef views/wf_ana_slow_1p08V_125C.lib views/wf_ana_typ_
 	views/wf_ana_fast_1p32V_m40C.lib
 
 .PHONY: all synth floorplan scan pdn place cts hold grt route eco final gds flow-ci ci-checks check-floorplan check-floorplan-bad \
-	check-floorplan-moved check-spef-open views model clean FORCE
+	check-floorplan-moved check-spares check-spares-bad check-decap-refill check-spef-open views model clean FORCE
 
 all: gds
 
@@ -368,6 +368,43 @@ check-floorplan-moved: $(BUILD)/place/windflower.odb
 			{ echo "check-floorplan-moved: the check did not fail on the moved $$kind"; exit 1; }; \
 	done
 	@echo "check-floorplan-moved: passed, the check fails on each moved copy"
+
+# Spare islands and decap on the final database, or on the database that SPARES_ODB names
+SPARES_ODB ?= $(BUILD)/final/windflower.odb
+check-spares:
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) -python scripts/check_spares.py $(SPARES_ODB) 2>&1 | tee $(BUILD)/logs/check_spares.log
+
+# The spare check on copies with a spare output used, a spare input open, a spare flop or a whole island
+# removed, or the decap deleted, where it must fail on each and name the defect
+check-spares-bad:
+	@mkdir -p $(BUILD)/logs $(BUILD)/spares_bad
+	@for kind in used floating missing far decap; do \
+		case $$kind in \
+			used) expected="spare outputs drive logic or a port";; \
+			floating) expected="spare inputs float";; \
+			missing) expected="spare cells of the table are missing";; \
+			far) expected="from the nearest island, over";; \
+			decap) expected="below the specification's";; \
+		esac; \
+		$(OPENROAD) -python scripts/spares_bad.py $(SPARES_ODB) $(BUILD)/spares_bad/$$kind.odb $$kind || exit 1; \
+		if $(OPENROAD) -python scripts/check_spares.py $(BUILD)/spares_bad/$$kind.odb \
+				> $(BUILD)/logs/check_spares_bad_$$kind.log 2>&1; then \
+			echo "check-spares-bad: the check passed a database with the $$kind defect"; exit 1; fi; \
+		grep "FAIL" $(BUILD)/logs/check_spares_bad_$$kind.log; \
+		grep -q "$$expected" $(BUILD)/logs/check_spares_bad_$$kind.log || \
+			{ echo "check-spares-bad: the check did not fail on the $$kind defect"; exit 1; }; \
+	done
+	@echo "check-spares-bad: passed, the check fails on each bad copy"
+
+# Decap through filler removal and refill on the global routing stage's database, then with the decap
+# released, where it must fail
+check-decap-refill: $(BUILD)/grt/windflower.odb
+	REFILL_ODB=$(BUILD)/grt/windflower.odb $(OPENROAD) scripts/decap_refill.tcl 2>&1 | tee $(BUILD)/logs/decap_refill.log
+	@if REFILL_ODB=$(BUILD)/grt/windflower.odb REFILL_UNLOCK=1 $(OPENROAD) scripts/decap_refill.tcl \
+			> $(BUILD)/logs/decap_refill_bad.log 2>&1; then \
+		echo "check-decap-refill: the check passed with the decap released"; exit 1; fi
+	@grep "^decap_refill:" $(BUILD)/logs/decap_refill_bad.log
 
 # The open-net check on its cases: the connected one must list no partial net, the open one its open trunk
 check-spef-open:

@@ -114,7 +114,7 @@ gds-records-bad:
 
 # Everything from the committed files to the GDS, the sign-off run and the project's own checks on its
 # results. Each step runs even where an earlier one fails, and the target fails if any of them does.
-OWN_CHECKS := check-floorplan clock-check em-check bist-power bist-power-bad scan-shift-final reset-x-final \
+OWN_CHECKS := check-floorplan check-spares check-spares-bad clock-check em-check bist-power bist-power-bad scan-shift-final reset-x-final \
 	gds-repro gds-records-bad
 signoff:
 	@status=0; failed=""; \

@@ -181,3 +181,61 @@ This finding came from comparing the outputs of two release runs, not from the p
        record (``scripts/gds_records.py``): in run 030 both streams have the same SHA-256. ``make
        gds-records-bad`` writes a small layout twice, 2 s apart, and the comparison must fail on the stamped
        pair and pass on the plain one (``runs/030-gds-records.txt``)
+
+Release 1.1 review
+------------------
+
+These findings came from planning release 1.1's spare cells, decap and fixed die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Decap placed once is gone from the final database. The kit's decap cells are core spacer cells, and
+       ``remove_fillers`` deletes every one that is not locked. The routing stage's antenna rounds and every
+       ECO session call it and then fill with plain filler cells only.
+     - high
+     - The global routing stage places each decap cell locked, before the filler cells and detailed routing.
+     - ``make check-spares`` counts the decap on the final database against the specification's amount, and
+       ``make check-spares-bad`` must fail on a copy without it. ``make check-decap-refill`` removes and
+       refills the fill on the global routing stage's database as the ECO sessions do and fails if a decap
+       cell is lost, and fails as it must with the decap released. In a build of commit 9343d96 through the
+       global routing stage, 36,915 decap cells (1.309 nF) stood before and after the removal and refill, and
+       0 of 36,915 were left with the decap released. No final database of release 1.1 has been built
+   * - M2
+     - Spare flops can fail the project's own checks or be unusable by a metal change. A spare scan flop is on
+       no chain, and the floorplan check fails. A spare flop with its clock tied off has an unclocked register
+       pin, and the placed-design checks fail in every mode. A spare flop hung on a leaf later would exceed
+       the leaf's 8 sinks and sign-off's clock fanout of 8, and a metal change cannot add a buffer.
+     - high
+     - Spare flops are non-scan ``sg13g2_dfrbpq_1`` cells with data and reset tied, connected to the
+       ``clk_core`` pad's net before the tree stage, so that the tree builder clusters them into leaves of at
+       most 8 sinks. They become dont-touch only after the tree is built, since the tree builder stops on a
+       dont-touch sink.
+     - ``make flow-ci``: the floorplan check found no scan flop off the 8 chains, and the placed-design checks
+       passed in func, bist and shift with no unconstrained endpoint. In a build of commit 9343d96 the tree
+       stage put the 190 spare flops on 104 leaves of 3 to 8 sinks, and no clock net drove more than 8 pins.
+       ``make check-spares`` checks the spare flops' leaves on the final database
+   * - M3
+     - Resynthesis changes the cell area, so a die sized to 53% at the floorplan moves by a 2 um step of the
+       pad gaps and release 1.1 no longer drops in where release 1.0 sits.
+     - high
+     - The floorplan keeps release 1.0's die, core box and pad ring (``flow/floorplan-1.0.txt``).
+     - ``make check-floorplan`` compares them with the table, and ``make check-floorplan-moved`` must fail on
+       copies with the die, the core box, a pad or a revision cell moved. With the spares in place, both
+       passed as they must in ``make flow-ci`` (53.5% at the floorplan)
+   * - M4
+     - The spare flops add sinks to ``clk_core``'s tree, which can push the SRAM lead out of 1.0 to 1.5 ns or
+       the late insertion over 3.5 ns at slow.
+     - medium
+     - Open. No layout of release 1.1 has run, so neither figure has been measured on extracted parasitics.
+     - ``make clock-check`` on release 1.1's final layout, not yet run. In a build of commit 9343d96 the tree
+       stage's estimate read a late insertion of 3.706 ns and a lead of 0.842 ns at slow, and the global
+       routing stage's 3.744 ns and 0.837 ns, where run 037's tree stage had read 3.530 ns and 0.876 ns and its
+       extracted layout 3.335 ns and 1.015 ns

@@ -23,8 +23,6 @@ for {set index 0} {$index < $tie_count} {incr index} {
 
 # Split the members over two rows of about equal width
 set row_dbu [ord::microns_to_dbu $row_height]
-set total_width 0
-foreach member $spare_members { incr total_width [[[ord::get_db] findMaster [lindex $member 1]] getWidth] }
 set island_rows {{} {}}
 set row_widths {0 0}
 foreach member [lsort -decreasing -command {apply {{a b} {

@@ -474,14 +474,16 @@ edge sits flush with it, and soft blockages keep logic out of the channel mouths
 Power grid
 ~~~~~~~~~~
 
-The core ring on TopMetal1 and TopMetal2 (10 um wide) is fed from the five VDD and five VSS pads. TopMetal1
+The core ring on TopMetal1 and TopMetal2 (VDD and VSS lines of 10 um, 5 um apart) is fed from the five VDD
+and five VSS pads. The space is the kit's recommended rule TM2.bR: 5 um beside a TopMetal2 line wider than
+5 um where the two run side by side for more than 50 um, as the ring's lines do along the whole core. TopMetal1
 and TopMetal2 straps of 6 um at a 60 um pitch cross the core, and the TopMetal1 straps connect down to the
 Metal1 rails. Metal5 runs horizontally in this kit, the same way as the rails, so it cannot strap them; it is
 used over the SRAMs instead, where 2 um straps at a 20 um pitch cross the SRAMs' vertical Metal4 supply pins
 (10 um pitch over the frame FIFOs beside the notch, which lie farthest from the core supply pads). Signals
 use Metal1 to Metal5. Static IR drop must stay within 1.6% per rail at peak power, which is 2% at 1.25 times
 peak, and every grid wire and via within 60% of the technology LEF's DC current limit at 1.25 times peak.
-Neither has been analysed yet.
+``make em-check`` judges both on the final layout.
 
 Unit interfaces
 ---------------

@@ -22,9 +22,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # The ring on TopMetal1 and TopMetal2 takes its supply from the VDD and VSS pads. TopMetal1 straps run
 # down to the Metal1 rails and TopMetal2 straps cross them. Metal5 runs the same way as the rails in
-# this kit, so it only joins them through the TopMetal1 straps.
+# this kit, so it only joins them through the TopMetal1 straps. The ring's two 10 um lines run side by
+# side around the core, so they are 5 um apart: the kit's rule TM2.bR asks that space beside a TopMetal2
+# line wider than 5 um over a run of more than 50 um, and TopMetal1 is kept the same.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {4.0 4.0} \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {5.0 5.0} \
     -core_offsets {6.0 6.0} -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 60.0 -offset 15.0 -extend_to_core_ring

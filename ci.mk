@@ -6,7 +6,7 @@ CI_CORES ?= 9
 
 .PHONY: ci ci-function ci-flow ci-early reset-x scan-shift clock-check clock-check-bad signoff signoff-run \
 	reset-x-final scan-shift-final \
-	worst-paths gds-repro gds-records-bad release drc-extra cap-margin
+	worst-paths gds-repro gds-records-bad tm2-wide-space tm2-wide-space-bad release drc-extra cap-margin
 
 # Run the function checks and the placement flow side by side
 ci:
@@ -29,7 +29,7 @@ ci-function:
 	@echo "ci: function passed"
 
 # Flow through placement with its checks, then the early sign-off on the placed database
-ci-flow: flow-ci ci-early reset-x scan-shift check-spef-open gds-records-bad
+ci-flow: flow-ci ci-early reset-x scan-shift check-spef-open gds-records-bad tm2-wide-space-bad
 	@echo "ci: flow passed"
 
 ci-early:
@@ -112,10 +112,35 @@ gds-records-bad:
 	$(PYTHON) scripts/gds_records.py build/gds_records/first_0.gds build/gds_records/second_0.gds
 	@echo "gds-records-bad: passed, the stamped streams differ and the plain ones are the same"
 
+# The kit's rule TM2.bR (space beside a TopMetal2 line wider than 5 um, over a run of more than 50 um) on the
+# final GDS, which the sign-off run does not show between two wide lines (scripts/tm2_wide_space.drc)
+tm2-wide-space: build/flow/final/windflower.gds
+	@mkdir -p build/tm2_wide_space
+	klayout -b -r scripts/tm2_wide_space.drc -rd input=build/flow/final/windflower.gds \
+		-rd report=build/tm2_wide_space/final.lyrdb 2>&1 | tee build/tm2_wide_space/final.log
+	@grep -q "^tm2-wide-space: pass" build/tm2_wide_space/final.log
+
+# The same check on small layouts: it must fail on the bad set with two markers, and pass the good set
+tm2-wide-space-bad:
+	rm -rf build/tm2_wide_space_cases
+	@mkdir -p build/tm2_wide_space_cases
+	@for set in bad good; do \
+		klayout -b -r tests/cases/tm2_wide_space/write.py -rd set=$$set -rd out=build/tm2_wide_space_cases/$$set.gds \
+			|| exit 1; \
+		klayout -b -r scripts/tm2_wide_space.drc -rd input=build/tm2_wide_space_cases/$$set.gds \
+			-rd report=build/tm2_wide_space_cases/$$set.lyrdb > build/tm2_wide_space_cases/$$set.log 2>&1; \
+		grep "^marker:\|^tm2-wide-space:" build/tm2_wide_space_cases/$$set.log; \
+	done
+	@grep -q "^tm2-wide-space: FAIL, 2 markers of TM2.bR$$" build/tm2_wide_space_cases/bad.log || \
+		{ echo "tm2-wide-space-bad: FAIL, the check did not give the bad set's two markers"; exit 1; }
+	@grep -q "^tm2-wide-space: pass" build/tm2_wide_space_cases/good.log || \
+		{ echo "tm2-wide-space-bad: FAIL, the check did not pass the good set"; exit 1; }
+	@echo "tm2-wide-space-bad: passed, the check fails on the bad set and passes the good set"
+
 # Everything from the committed files to the GDS, the sign-off run and the project's own checks on its
 # results. Each step runs even where an earlier one fails, and the target fails if any of them does.
 OWN_CHECKS := check-floorplan clock-check em-check bist-power bist-power-bad scan-shift-final reset-x-final \
-	gds-repro gds-records-bad
+	gds-repro gds-records-bad tm2-wide-space tm2-wide-space-bad
 signoff:
 	@status=0; failed=""; \
 	for step in gds handoff handoff-check signoff-run worst-paths $(OWN_CHECKS); do \

@@ -128,8 +128,10 @@ tm2-wide-space-bad:
 		klayout -b -r tests/cases/tm2_wide_space/write.py -rd set=$$set -rd out=build/tm2_wide_space_cases/$$set.gds \
 			|| exit 1; \
 		klayout -b -r scripts/tm2_wide_space.drc -rd input=build/tm2_wide_space_cases/$$set.gds \
-			-rd report=build/tm2_wide_space_cases/$$set.lyrdb > build/tm2_wide_space_cases/$$set.log 2>&1; \
+			-rd report=build/tm2_wide_space_cases/$$set.lyrdb > build/tm2_wide_space_cases/$$set.log 2>&1 \
+			|| { cat build/tm2_wide_space_cases/$$set.log; echo "tm2-wide-space-bad: FAIL, the check did not run on the $$set set"; exit 1; }; \
 		grep "^marker:\|^tm2-wide-space:" build/tm2_wide_space_cases/$$set.log; \
+		test -s build/tm2_wide_space_cases/$$set.lyrdb || { echo "tm2-wide-space-bad: FAIL, no report for the $$set set"; exit 1; }; \
 	done
 	@grep -q "^tm2-wide-space: FAIL, 2 markers of TM2.bR$$" build/tm2_wide_space_cases/bad.log || \
 		{ echo "tm2-wide-space-bad: FAIL, the check did not give the bad set's two markers"; exit 1; }

@@ -16,8 +16,9 @@ SPACE = 5.0
 WIDTH = 5.0
 RUN = 50.0
 
-source($input)
-report("TopMetal2 wide-line space (TM2.bR)", $report)
+# KLayout takes a relative report path from the layout's folder, so both paths are made absolute here
+source(File.expand_path($input))
+report("TopMetal2 wide-line space (TM2.bR)", File.expand_path($report))
 deep
 
 topmetal2 = input(134, 0)

@@ -38,9 +38,12 @@ foreach group {west north} {
         if {$mid eq "NULL"} { error "eco_clock: no middle buffer $name" }
         set output [[$mid findITerm X] getNet]
         if {$output eq "NULL"} { error "eco_clock: $name drives no net" }
+        # An antenna diode that routing put on the net is no leaf
         set leaves {}
         foreach iterm [$output getITerms] {
-            if {[$iterm getInst] ne $mid} { lappend leaves [$iterm getInst] }
+            set inst [$iterm getInst]
+            if {$inst eq $mid || [[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+            lappend leaves $inst
         }
         if {[llength $leaves] != 2} { error "eco_clock: $name drives [llength $leaves] cells, not two leaves" }
         set sum_x 0

@@ -1,5 +1,8 @@
 # Windflower sign-off configuration shared by the full run and the extra DRC run
 design = "design.json"
+# Every tool's time-out at twice the default: with other runs on the machine, Magic's extraction for LVS had
+# not finished after 60 minutes
+patience = 6
 
 [files]
 synth = "build/flow/synth/windflower.v"

@@ -234,8 +234,20 @@ These findings came from planning release 1.1's spare cells, decap and fixed die
      - The spare flops add sinks to ``clk_core``'s tree, which can push the SRAM lead out of 1.0 to 1.5 ns or
        the late insertion over 3.5 ns at slow.
      - medium
-     - Open. No layout of release 1.1 has run, so neither figure has been measured on extracted parasitics.
-     - ``make clock-check`` on release 1.1's final layout, not yet run. In a build of commit 9343d96 the tree
-       stage's estimate read a late insertion of 3.706 ns and a lead of 0.842 ns at slow, and the global
-       routing stage's 3.744 ns and 0.837 ns, where run 037's tree stage had read 3.530 ns and 0.876 ns and its
-       extracted layout 3.335 ns and 1.015 ns
+     - Open. On run 039's extracted layout the lead misses its bound.
+     - ``make clock-check`` on run 039's final layout (release 1.1's work, commit 046b916): late insertion
+       3.417 ns, which passes, and lead 0.933 ns, which fails. Its global routing stage had estimated 3.755 ns
+       and 0.853 ns. Run 040, release 1.0's design without spares on the same machine, also fails the lead, at
+       0.956 ns, so how much of run 039's miss the spare flops cause is not shown
+   * - M5
+     - The core ring's VDD and VSS lines, 10 um wide on TopMetal2, ran 4 um apart along the south and north
+       core edges, over 2,498 um. The kit's rule TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um over
+       a run of more than 50 um. The kit's deck, which the sign-off DRC runs, gives no marker between two wide
+       lines, so every layout up to run 038 passed with the fault.
+     - high
+     - The ring's lines are 5 um apart on TopMetal1 and TopMetal2 (``flow/pdn.tcl``; specification, Power
+       grid).
+     - ``make tm2-wide-space`` checks the rule as the kit's rule table states it, in ``make signoff``, and
+       ``make tm2-wide-space-bad`` must give its two markers on a bad set (CI). It gave the two markers at
+       (1596.00, 344.88) and (1596.00, 2845.44) on the power grid stage of commit 4d636f0 and none on that of
+       commit 046b916 and on the final GDS of runs 039 and 040

@@ -7,7 +7,7 @@ what you need to put the chip on a board, bring it up and test it, and what the 
 ``wf_ana``. The pins, registers and port budgets are in the Windflower-DTU interface document, and each pad's
 number, place and bond pad are in the Windflower-DTU pinout, which ``make pinout`` generates from the final
 database. Measured figures are those of run 030, the release run of release 1.0 (``make release`` at commit
-a3beb60 from an empty build folder), on its final layout with a die of 3,192 um square. The design is signed
+a3beb60 from an empty build folder), on its final layout with a die of 3,192 um square. No layout is signed
 off, as the section Open items describes.
 
 Supplies and pads
@@ -403,6 +403,11 @@ back with a tool that uses it, and both ran in run 030. The LEF and Liberty in `
 Open items
 ----------
 
-The layout of run 038 (commit 20f72e1) is signed off: sign-off printed SIGNOFF PASS, and every own check
-passed on it. The README gives the items that stay weak although no check fails: the small clock margins,
-the capacitance margin of the ECO and the ``clk_phy`` entry trees outside the PHY fence.
+No layout is signed off. Run 038's layout (commit 20f72e1), on which sign-off printed SIGNOFF PASS and every
+own check passed, breaks the kit's rule TM2.bR at two places: the core ring's two 10 um TopMetal2 lines ran
+4 um apart, where the rule asks 5 um, along the south and north core edges. The kit's deck, which sign-off's
+DRC runs, gives no marker between two wide lines; ``make tm2-wide-space`` does. The ring's lines are now 5 um
+apart (specification, Power grid), and the two layouts made with them, run 040 (release 1.0's design) and run
+039 (main, with release 1.1's work), have no TM2.bR marker, but both miss ``make clock-check`` on
+``clk_core``'s SRAM lead: 0.956 and 0.933 ns against at least 1.0 ns. The figures above are run 038's unless
+stated; the README gives each run's figures and the items that stay weak.

@@ -58,3 +58,19 @@ Own checks
   run's grid solution.
 - Worst setup +0.100 ns and worst hold +0.017 ns over every mode and corner (``runs/040-worst-paths.txt``,
   from the first sign-off run's timing reports).
+
+Sign-off
+--------
+
+The first sign-off run (``make signoff-run SIGNOFF_FLAGS=--record`` inside ``make signoff``, 8 threads,
+``runs/040-signoff-first.txt``) printed SIGNOFF FAIL: 28 checks passed and LVS failed with an error, not a
+mismatch: 'magic had not finished after 60 minutes'. Run 039's flow and sign-off run, ``make drc-extra`` on
+run 040's GDS and a probe shared the machine with it. Among the passed checks: setup +0.099 ns and hold
++0.017 ns in every mode and corner, DRC on the main rules clean, bench 17 of 17, gatesim 24 of 24, coverage
+99.3% and 99.0%, mutants 29 of 30 and 18 of 20 (survivors 26, 96 and 100), power 130.36 mW.
+
+Commit ae87017 sets sign-off's patience to 6, which doubles every tool's time-out. The second sign-off run,
+``signoff run signoff/windflower.toml --out build/signoff/windflower-b -j 8 --record`` at that commit on the
+same build folder, had not finished when this record was written. ``make signoff``'s own checks after
+``em-check`` read the first sign-off run's folder.
+

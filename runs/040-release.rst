@@ -53,9 +53,15 @@ Own checks
 - ``make tm2-wide-space`` (its command by hand on the final GDS, ``runs/040-tm2-wide-space.txt``): 6,319
   TopMetal2 shapes, 486 wide parts, no marker of TM2.bR.
 - Floorplan check: passed (53.5%).
+- The GDS has the SHA-256 f89b455bc3269762917906bd39b8493844ad0f04cceba96db649ece1ca0ccd36.
 - ``make em-check``: passed (``runs/040-em.txt``), VDD Metal1 at 86.5% of the check's limit (0.519 mA/um at
   1.25 times the peak), IR drop 8.04 mV (0.67%) on VDD and 5.88 mV (0.49%) on VSS, on the first sign-off
   run's grid solution.
+- ``make bist-power``: 97.50 mW against the workload's 138.24 mW (ratio 0.705), passed; ``make
+  bist-power-bad`` failed as it must (165.29 mW).
+- The scan shift and four-state reset of the final netlist, ``make gds-repro``, ``make gds-records-bad`` and
+  the TopMetal2 checks within ``make signoff`` were still running when this record was written, and have no
+  result here; ``make drc-extra`` on the GDS, started beside the first sign-off run, had not finished either.
 - Worst setup +0.100 ns and worst hold +0.017 ns over every mode and corner (``runs/040-worst-paths.txt``,
   from the first sign-off run's timing reports).
 

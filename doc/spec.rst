@@ -204,10 +204,13 @@ Gap skip
    DTU lasts two PHY words (2.35 cycles). Over a stretch of n DTUs of which m follow a missing SID, the
    releases then take 2n + m cycles against 2.35n cycles of requests, so the held DTUs grow whenever m
    exceeds 0.35n, more than about one DTU in three. Once that growth outruns the 4 spare slots, a request is
-   answered table full and the DTU is rejected, and later DTUs can be rejected as outside the window while
-   ``next_sid`` falls behind. Each rejected SID is then skipped in its turn. A DTU with P = 0 carries no
-   payload, so no frame data is lost: only ``DTU_REJECTED``, ``SID_SKIPPED`` and the time stamp in
-   ``STATUS`` differ.
+   answered table full and the DTU is rejected. A rejected SID is skipped in its turn like a missing one, so
+   the held DTUs spread over more SIDs than they fill, and later requests can be answered as outside the
+   window. Four such answers in a row return the line to hunt (section Delineation). Hunt locks again only on
+   two correctable headers with consecutive SIDs, so while every other SID is missing each DTU is dropped in
+   hunt and counted in ``DTU_HUNT``, and at the lock the held DTUs are discarded (section Relock). A DTU with
+   P = 0 carries no payload, so no frame data is lost, and the line's DTU counters and ``SID_SKIPPED`` are
+   then not defined.
 
 Discontinuity
    A skip or a relock marks a discontinuity. The mark travels with the next DTU released, and the extractor

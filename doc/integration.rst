@@ -6,9 +6,9 @@ temperature sensor and bandgap (``wf_ana``) sit in the notch at the lower right 
 what you need to put the chip on a board, bring it up and test it, and what the analog group needs to finish
 ``wf_ana``. The pins, registers and port budgets are in the Windflower-DTU interface document, and each pad's
 number, place and bond pad are in the Windflower-DTU pinout, which ``make pinout`` generates from the final
-database. Measured figures are those of run 030, the release run of release 1.0 (``make release`` at commit
-a3beb60 from an empty build folder), on its final layout with a die of 3,192 um square. No layout is signed
-off, as the section Open items describes.
+database. A measured figure that names no run is run 030's, the release run of release 1.0 (``make release``
+at commit a3beb60 from an empty build folder), on its final layout with a die of 3,192 um square; every other
+figure names its run. No layout is signed off, as the section Open items describes.
 
 Supplies and pads
 -----------------
@@ -409,5 +409,5 @@ own check passed, breaks the kit's rule TM2.bR at two places: the core ring's tw
 DRC runs, gives no marker between two wide lines; ``make tm2-wide-space`` does. The ring's lines are now 5 um
 apart (specification, Power grid), and the two layouts made with them, run 040 (release 1.0's design) and run
 039 (main, with release 1.1's work), have no TM2.bR marker, but both miss ``make clock-check`` on
-``clk_core``'s SRAM lead: 0.956 and 0.933 ns against at least 1.0 ns. The figures above are run 038's unless
-stated; the README gives each run's figures and the items that stay weak.
+``clk_core``'s SRAM lead: 0.956 and 0.933 ns against at least 1.0 ns. The README gives each run's figures and
+the items that stay weak.

@@ -80,3 +80,7 @@ Commit ae87017 sets sign-off's patience to 6, which doubles every tool's time-ou
 same build folder, had not finished when this record was written. ``make signoff``'s own checks after
 ``em-check`` read the first sign-off run's folder.
 
+Added later: the second sign-off run, the own checks of ``make signoff`` that had not yet run, and ``make
+drc-extra`` were all stopped unfinished. The second run's folder holds no report.json and its log no verdict
+line, so none of them has a result.
+
